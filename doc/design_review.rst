@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards. Each
+finding below has a failing case, its severity, the fix (or the reason for
+none) and the test or run that covers it. A second reading of the plan added
+R17 to R19. Test names are the testbench's runs (``+test=NAME``); run names
+are the records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A container register in the middle of the slot columns sends the
+       header east and the bus back west past one point: about 2,560 long
+       wires where 3,055 tracks remain above the banks.
+     - high
+     - One S3 container register at the west end of the slot columns; the
+       bus runs east only. S3 to S4 is budgeted for 205 um.
+     - First placement and global route: overflow and layer use over the
+       columns, in runs/.
+   * - R2
+     - The bank row blocks M1 to M4 under the south bands, so 176 of the 512
+       multiplexers have no rows in their band.
+     - high
+     - The 32 bit bands run in the 69 um above the bank row, about 2.2 um
+       each, with the bus eastward only.
+     - First placement and global route: congestion map and picture in
+       runs/.
+   * - R3
+     - A one-cycle ``cfg_clk`` request is seen at two ``clk`` edges and acts
+       twice; a one-cycle ``clk`` event falls between ``cfg_clk`` edges and
+       is lost.
+     - high
+     - Requests cross as toggles acted on once; events are counted on
+       ``clk`` and read as captured values; no logic counts clock phases.
+     - ``swap``, ``sideband`` and ``resets`` runs: requests in both phases,
+       exact drop counts every cycle.
+   * - R4
+     - A core reset made a never-written table active.
+     - high
+     - The table select and configuration state are reset by ``cfg_rst_n``
+       only; ``rst_n`` clears traffic enable and sets STATUS bit 8.
+     - ``resets`` run: core reset after a swap keeps the active table.
+   * - R5
+     - An entry kept while traffic is off, or while its slot stays live,
+       wraps past 65,536 packets and looks new.
+     - medium-high
+     - The head is age-tested against every accepted header; clearing
+       traffic enable flushes the banks and counts the drops.
+     - ``sideband`` run: sequence jump while disabled, slot live for over
+       256 headers.
+   * - R6
+     - A write accepted after a swap request lands in the new active table;
+       a second swap races the first.
+     - medium
+     - The slave serves one access at a time and answers a swap only after
+       it has taken effect.
+     - ``swap`` run: write right after a swap, two swaps in a row.
+   * - R7
+     - After two swaps a profile written once reverts to an older version.
+     - medium
+     - Software writes each change into both tables; stated in the
+       interface specification.
+     - ``swap`` run with the documented sequence, against the model.
+   * - R8
+     - In the swap cycle the last old header still reads the new shadow.
+     - low
+     - The engine waits two cycles after a swap before it answers.
+     - ``swap`` run: accesses in the first cycles after a swap.
+   * - R9
+     - Gated configuration registers with synchronous resets keep a random
+       start value through reset.
+     - low-medium
+     - Every gate in front of a reset register is enabled while that reset
+       is asserted.
+     - Random-start and all-ones runs of the simulator, sign-off's gate
+       simulation.
+   * - R10
+     - Outline sized at R = 32, then R lowered: utilization falls below 46%.
+     - medium
+     - The outline is computed from the synthesis at the chosen R.
+     - Own floorplan check in CI (utilization).
+   * - R11
+     - At R = 16 sixteen live sets of 16 containers cannot be placed.
+     - medium
+     - R is kept in 16 to 32; the plan lists the sets that the chosen R
+       cannot place.
+     - Plan, Slot reach; ``axi`` run checks refusals outside the reach.
+   * - R12
+     - AXI budgets take the whole 2 ns, so an input-to-output path fails.
+     - low
+     - Every ``s_axi_*`` output comes from a register.
+     - Sign-off timing in ``func``; ``constrained`` check.
+   * - R13
+     - Throughput measured over a whole run includes configuration and fill.
+     - low
+     - The workload measures from the first to the last flit of its
+       sustained window.
+     - ``workload`` run, figure ``bench_flit_gbps``.
+   * - R14
+     - A latency goal on one run does not hold the others to 6 cycles.
+     - low
+     - Every run prints both latency figures; the goals use the minimum and
+       maximum over all runs.
+     - Every run.
+   * - R15
+     - The cell ceiling of 100,000 lets a netlist of 150,000 pass.
+     - medium
+     - Not changed: synthesis settings alone move the count by half. The
+       count at each synthesis is recorded.
+     - Cell counts in runs/.
+   * - R16
+     - Feed points on a 30 um bump pitch as an alternating array give 2.4
+       to 3.0% drop.
+     - low
+     - A feed point for each rail every 30 um in x and in y, stated in the
+       integration notes.
+     - Sign-off ``ir`` with those sources.
+   * - R17
+     - The arrival difference between the ``clk`` and ``cfg_clk`` ports is
+       unbounded, so a crossing path closed at zero hold slack fails in
+       silicon.
+     - high
+     - The integration notes bound the difference at 25 ps; the constraints
+       add 25 ps to the setup and hold uncertainty of every path between
+       the clocks.
+     - Sign-off timing in ``func`` (both corners).
+   * - R18
+     - A core reset during a swap loses the request and leaves the AXI write
+       channel waiting for ever.
+     - high
+     - The engine, its toggles and the table select are reset by
+       ``cfg_rst_n`` only, so every accepted access completes once.
+     - ``resets`` run: core reset while a swap and a profile write wait for
+       their responses.
+   * - R19
+     - The flush on traffic disable misses headers still in the pipeline, so
+       a deferred container written after the flush survives a sequence
+       wrap.
+     - medium-high
+     - The flush travels down the pipeline behind the last accepted header
+       and empties the banks at its S4 edge.
+     - ``sideband`` run: disable right after a deferring header, sequence
+       jump, re-enable.
