@@ -206,15 +206,18 @@ rest 0.
 
 The age test and the drain decision use only the oldest prefetched entry,
 which is a register, against the S3 header's sequence and the live bit of slot
-b. A pop shifts the prefetch queue. The macro's read has one cycle of latency,
-so a read is started only when the prefetch queue, with the read already in
-flight, would still have room if nothing were popped. A deferred container
-goes straight into the prefetch queue when the macro part is empty and no
-read is in flight, and into the macro otherwise. In this way an entry written
-by one header is the head for the next header, one pop per cycle is
-sustained, and the macro never reads and writes one address at the same edge.
-The total count (prefetch queue, the read in flight and the macro) decides
-fullness at 128.
+b. A pop shifts the prefetch queue. The macro's read has one cycle of latency.
+A read is started when the macro part holds an entry and the prefetch
+registers plus the read in flight hold fewer than three entries. A deferred
+container goes straight into the prefetch queue, behind any read in flight,
+when the macro part is empty and the same room test holds, and into the macro
+otherwise. Neither test depends on the pop of the same cycle, so the age test
+stays off the macro's enables. The prefetch registers then hold at least two
+entries whenever the macro holds one, so the head is never empty while the
+bank is not, one pop per cycle is sustained, and a read never meets the write
+address. The total count (prefetch queue, the read in flight and the macro)
+decides fullness at 128. Every next-state value is formed both with and
+without a pop, and the pop is the last select.
 
 A flush travels down the pipeline as a flag in the slot behind the last
 accepted header, and empties the bank at that slot's S4 edge, counting the
