@@ -1,0 +1,109 @@
+# hv_slicer build
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+# Design
+BUILD ?= build
+TOP := hv_slicer
+DESIGN := design.json
+RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
+ifeq ($(strip $(RTL)),)
+$(error no RTL files found in $(DESIGN))
+endif
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+
+# Platform views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+MACROS := fakeram7_64x256 fakeregfile_128x64
+MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+RC_SCRIPT := $(PLATFORM_DIR)/setRC.tcl
+VT_SUFFIX_LVT := L
+VT_SUFFIX_RVT := R
+VT_SUFFIX_SLVT := SL
+slow_libs = $(foreach vt,$(1),$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+cell_lefs = $(foreach vt,$(1),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_SUFFIX_$(vt))_1x_220121a.lef)
+
+# Slow-corner LVT first; other threshold voltages only where timing needs them
+SYNTH_VTS := LVT
+
+include tools/tools.mk
+
+# Content stamps
+# A stamp is rewritten only when the content of its files or its settings change, so a stage
+# that depends on it is redone on a change of content and never on a date alone.
+# Usage: $(call content_stamp,STAMP,FILES,SETTINGS)
+content_stamp = mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } | sha256sum > $(1).new && \
+    if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(1) changed"; fi
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+SYNTH_LIBS = $(call slow_libs,$(SYNTH_VTS)) $(MACRO_LIBS)
+SYNTH_LEFS = $(TECH_LEF) $(call cell_lefs,$(SYNTH_VTS)) $(MACRO_LEFS)
+SYNTH_INPUTS = $(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) $(SYNTH_LIBS) $(SYNTH_LEFS) $(RC_SCRIPT)
+synth_command = $(SYNTH_RUN) top=$(TOP) files="$(RTL)" sdc=$(SDC_FUNC) libs="$(SYNTH_LIBS)" \
+    lefs="$(SYNTH_LEFS)" rc=$(RC_SCRIPT)
+
+.PHONY: synth
+synth: $(BUILD)/flow/1_synth.v $(BUILD)/flow/1_synth.stat
+
+$(BUILD)/synth/1_synth.sha: FORCE
+	@$(call content_stamp,$@,$(SYNTH_INPUTS),$(synth_command) $(SYNTH_VERSION))
+
+$(BUILD)/flow/1_synth.v $(BUILD)/flow/1_synth.stat &: $(BUILD)/synth/1_synth.sha
+	@mkdir -p $(BUILD)/flow $(BUILD)/synth
+	@rm -rf $(BUILD)/flow/1_synth.v $(BUILD)/flow/1_synth.stat $(BUILD)/synth/stages
+	$(synth_command) netlist=$(BUILD)/flow/1_synth.v stat=$(BUILD)/flow/1_synth.stat \
+	    reports=$(BUILD)/synth/reports stages=$(BUILD)/synth/stages 2>&1 | tee $(BUILD)/synth/synth.log
+	@test -s $(BUILD)/flow/1_synth.v
+
+# Trial synthesis at another slot reach, for the cell count only
+# Usage: make synth-reach SLOT_REACH=24
+.PHONY: synth-reach
+ifneq ($(SLOT_REACH),)
+REACH_DIR := $(BUILD)/synth/reach$(SLOT_REACH)
+
+synth-reach: $(REACH_DIR)/1_synth.stat
+	@tail -n 9 $<
+
+$(REACH_DIR)/1_synth.sha: FORCE
+	@$(call content_stamp,$@,$(SYNTH_INPUTS),$(synth_command) reach=$(SLOT_REACH) $(SYNTH_VERSION))
+
+$(REACH_DIR)/1_synth.v $(REACH_DIR)/1_synth.stat &: $(REACH_DIR)/1_synth.sha
+	@rm -rf $(REACH_DIR)/1_synth.v $(REACH_DIR)/1_synth.stat $(REACH_DIR)/stages
+	$(synth_command) reach=$(SLOT_REACH) netlist=$(REACH_DIR)/1_synth.v stat=$(REACH_DIR)/1_synth.stat \
+	    reports=$(REACH_DIR)/reports stages=$(REACH_DIR)/stages 2>&1 | tee $(REACH_DIR)/synth.log
+	@test -s $(REACH_DIR)/1_synth.v
+else
+synth-reach:
+	@echo "synth-reach: give SLOT_REACH, for example make synth-reach SLOT_REACH=24" >&2
+	@exit 1
+endif
+
+# Equivalence of the synthesized netlist with the RTL
+EQ_LIBS = $(SYNTH_LIBS)
+EQ_LAYOUT_LIBS = $(call slow_libs,LVT RVT SLVT) $(MACRO_LIBS)
+EQ_INPUTS = $(BUILD)/flow/1_synth.v $(RTL) $(EQ_LIBS) $(EQ_PROVE) $(wildcard tools/eq/*)
+eq_command = $(EQ_RUN) --top $(TOP) --libs "$(EQ_LIBS)"
+
+.PHONY: eq-synth
+eq-synth: $(BUILD)/eq/synth.pass
+
+$(BUILD)/eq/synth.sha: $(BUILD)/flow/1_synth.v FORCE
+	@$(call content_stamp,$@,$(EQ_INPUTS),$(eq_command) $(SYNTH_VERSION) $(EQCHECK_VERSION))
+
+$(BUILD)/eq/synth.pass: $(BUILD)/eq/synth.sha
+	@rm -f $@
+	$(eq_command) --work $(BUILD)/eq/synth --netlist $(BUILD)/flow/1_synth.v --stages $(BUILD)/synth/stages $(RTL)
+	@touch $@
+
+# Layout stages
+-include flow/flow.mk
