@@ -1,0 +1,172 @@
+# Power grid
+
+set stage_input [file join $::env(FLOW_BUILD) 2_floorplan.odb]
+source [file join [file dirname [info script]] load.tcl]
+
+# Connect supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Phase the M5 straps against the reserved M7 tracks
+# Each M5 to M8 via stack leaves a pad on M7 at the strap's west edge. That edge is put on
+# the first free track after a reserved one, and the strap period is a multiple of the
+# reservation period, so every pad stays a full spacing away from the reserved tracks.
+set reserved [$tech findLayer $reserved_layer]
+set reserved_x [lindex [[$block findTrackGrid $reserved] getGridX] 0]
+set reserved_pitch [$reserved getPitchX]
+set reserved_period [expr {$reserved_track_step * $reserved_pitch}]
+set strap_period [expr {round($m5_strap_pitch * $dbu / $reserved_period) * $reserved_period}]
+set core [$block getCoreArea]
+set strap_edge [expr {$reserved_x + $reserved_pitch}]
+while {$strap_edge < [$core xMin] + $strap_period / 4} {
+  incr strap_edge $reserved_period
+}
+set m5_pitch [expr {double($strap_period) / $dbu}]
+set m5_offset [expr {double($strap_edge - [$core xMin]) / $dbu}]
+set m5_spacing [expr {$m5_pitch / 2 - $m5_strap_width}]
+
+# Core grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_pitch -spacing $m5_spacing \
+  -offset $m5_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch \
+  -offset [expr {$m8_strap_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch \
+  -offset [expr {$m9_strap_pitch / 4}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $via67_cut_pitch -ongrid $reserved_layer
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $via89_cut_pitch
+
+# Macro grids
+# Each macro gets its own M5 straps, phased like the core's against the reserved tracks, to
+# carry its current from the M4 pins up to the M8 straps that cross it.
+set macro_index 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set edge [expr {$reserved_x + $reserved_pitch}]
+  while {$edge < [$box xMin] + $reserved_pitch} {
+    incr edge $reserved_period
+  }
+  set grid_name macro_$macro_index
+  define_pdn_grid -name $grid_name -voltage_domains CORE -macro -halo 0 \
+    -instances [list "^[regsub -all {[][\\.()*+?^$|{}]} [$inst getName] {\\&}]\$"]
+  add_pdn_stripe -grid $grid_name -layer M5 -width $m5_strap_width -pitch $macro_strap_pitch \
+    -spacing [expr {$macro_strap_pitch / 2 - $m5_strap_width}] -offset [expr {double($edge - [$box xMin]) / $dbu}]
+  add_pdn_connect -grid $grid_name -layers {M4 M5}
+  add_pdn_connect -grid $grid_name -layers {M5 M8} -cut_pitch $via67_cut_pitch -ongrid $reserved_layer
+  incr macro_index
+}
+
+# Lift the reservation while the grid is built
+# pdngen drops every stacked via near a routing blockage, even one that clears it, so the
+# blockages are put back unchanged once the grid stands and checked against below.
+set reserved_boxes {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $reserved} {
+    lappend reserved_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+pdngen
+foreach box $reserved_boxes {
+  odb::dbObstruction_create $block $reserved {*}$box
+}
+
+# Check the grid
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+# Keep supply shapes a full spacing off the reserved tracks
+set half_width [expr {[$reserved getWidth] / 2}]
+set clearance [$reserved getSpacing]
+set shapes 0
+set clashes 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      set spans {}
+      if {[$wire isVia]} {
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$wire getTechVia]
+        }
+        set centre [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        foreach via_box [$via getBoxes] {
+          if {[$via_box getTechLayer] eq $reserved} {
+            lappend spans [list [expr {$centre + [$via_box xMin]}] [expr {$centre + [$via_box xMax]}]]
+          }
+        }
+      } elseif {[$wire getTechLayer] eq $reserved} {
+        lappend spans [list [$wire xMin] [$wire xMax]]
+      }
+      foreach span $spans {
+        lassign $span x0 x1
+        incr shapes
+        set track [expr {$reserved_x + round(double(($x0 + $x1) / 2 - $reserved_x) / $reserved_period) * $reserved_period}]
+        foreach nearby [list [expr {$track - $reserved_period}] $track [expr {$track + $reserved_period}]] {
+          if {$x0 < $nearby + $half_width + $clearance && $x1 > $nearby - $half_width - $clearance} {
+            incr clashes
+          }
+        }
+      }
+    }
+  }
+}
+if {$clashes > 0} {
+  error "$clashes of $shapes supply shapes on $reserved_layer lie on or beside a reserved track"
+}
+puts "None of $shapes supply shapes on $reserved_layer lies on or beside a reserved track"
+
+# Write the feed points for sign-off
+# One point a net every source_pitch in x and y, each on the nearest M9 strap of that net.
+set top_layer [$tech findLayer M9]
+set source_file [file join $build_dir power_sources.toml]
+set out [open $source_file w]
+puts $out "# Generated by flow/3_pdn.tcl: IR feed points on the M9 straps, one a net every $source_pitch um"
+foreach net_name {VDD VSS} {
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $top_layer} {
+        lappend straps [list [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax]]
+      }
+    }
+  }
+  set points {}
+  set pitch [expr {round($source_pitch * $dbu)}]
+  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+    set nearest {}
+    set best Inf
+    foreach strap $straps {
+      set distance [expr {abs(([lindex $strap 0] + [lindex $strap 1]) / 2 - $x)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $strap
+      }
+    }
+    lassign $nearest x0 x1 y0 y1
+    for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+      set point_y [expr {min(max($y, $y0), $y1)}]
+      lappend points [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2.0 / $dbu}] \
+        [expr {$point_y / double($dbu)}]]
+    }
+  }
+  puts $out "sources.$net_name = \[[join $points {, }]\]"
+}
+close $out
+puts "Wrote $source_file"
+
+# Report and save
+report_stage 3_pdn
+write_db [file join $build_dir 3_pdn.odb]
+write_def [file join $build_dir 3_pdn.def]

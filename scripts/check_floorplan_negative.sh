@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# Negative test of the floorplan check
+
+set -euo pipefail
+
+work=${CHECK_WORK:?set CHECK_WORK to a scratch folder}
+floorplan=${CHECK_FLOORPLAN_DEF:?}
+placed=${CHECK_PLACED_DEF:?}
+openroad=${OPENROAD:-openroad}
+settings=flow/settings.tcl
+failures=0
+mkdir -p "$work"
+
+# Run the check on one set of inputs and compare with the expected verdict
+run_check() {
+  local name=$1 floorplan_def=$2 placed_def=$3 settings_file=$4 expected=$5
+  local log=$work/$name.log
+  echo "Checking $name"
+  if CHECK_FLOORPLAN_DEF=$floorplan_def CHECK_PLACED_DEF=$placed_def CHECK_SETTINGS=$settings_file \
+      "$openroad" -no_init -exit scripts/check_floorplan.tcl > "$log" 2>&1; then
+    if [[ $expected == pass ]]; then
+      echo "pass  $name: the check passes"
+    else
+      echo "FAIL  $name: the check passed, see $log"
+      failures=$((failures + 1))
+    fi
+  elif [[ $expected != pass ]] && grep -q "^FAIL  $expected" "$log"; then
+    echo "pass  $name: $(grep -m1 "^FAIL  $expected" "$log")"
+  else
+    echo "FAIL  $name: unexpected verdict, see $log"
+    failures=$((failures + 1))
+  fi
+}
+
+# Unchanged inputs must pass, or the faults below prove nothing
+run_check unchanged "$floorplan" "$placed" "$settings" pass
+
+# Wider die
+sed 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/DIEAREA ( 0 0 ) ( \1 \1 ) ;/' "$floorplan" > "$work/square_die.def"
+run_check square_die "$work/square_die.def" "$placed" "$settings" "die "
+
+# Top quarter of the rows removed, so the core shrinks
+awk '/^ROW / { if ($5 + 0 > max) max = $5 + 0 } { lines[NR] = $0 }
+     END { for (i = 1; i <= NR; i++) { split(lines[i], word, " ");
+           if (word[1] == "ROW" && word[5] + 0 > 0.75 * max) continue; print lines[i] } }' \
+  "$floorplan" > "$work/small_core.def"
+run_check small_core "$work/small_core.def" "$placed" "$settings" "starting utilization"
+
+# Bank turned upside down
+sed '0,/fakeregfile_128x64 + FIXED ( \([0-9]*\) \([0-9]*\) ) FN/s//fakeregfile_128x64 + FIXED ( \1 \2 ) FS/' \
+  "$placed" > "$work/bank_orient.def"
+run_check bank_orient "$floorplan" "$work/bank_orient.def" "$settings" "profile pair MY and R0"
+
+# Header bit moved to the north edge
+die_top=$(sed -n 's/^DIEAREA ( 0 0 ) ( [0-9]* \([0-9]*\) ) ;/\1/p' "$placed")
+sed "/^    - hv_data\[0\] + NET/,/FIXED/s/FIXED ( [0-9]* [0-9]* )/FIXED ( 151000 $((die_top - 12)) )/" \
+  "$placed" > "$work/pin_side.def"
+run_check pin_side "$floorplan" "$work/pin_side.def" "$settings" "every port on its edge"
+
+# First reserved M7 blockage moved onto a free track
+sed '0,/- LAYER M7 RECT ( \([0-9]*\) 0 )/{s/- LAYER M7 RECT ( 0 0 ) ( 32 /- LAYER M7 RECT ( 64 0 ) ( 96 /}' \
+  "$placed" > "$work/m7_open.def"
+run_check m7_open "$floorplan" "$work/m7_open.def" "$settings" "[0-9]* reserved M7 tracks"
+
+# Every LVT cell made SLVT
+sed '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_L /_ASAP7_75t_SL /' "$placed" > "$work/slvt.def"
+run_check slvt "$floorplan" "$work/slvt.def" "$settings" "SLVT share"
+
+# Signal routing allowed on M8
+sed 's/^set signal_layers .*/set signal_layers M1-M8/' "$settings" > "$work/settings_m8.tcl"
+run_check layers_m8 "$floorplan" "$placed" "$work/settings_m8.tcl" "signal layers"
+
+if ((failures > 0)); then
+  echo "check_floorplan_negative: $failures cases went wrong"
+  exit 1
+fi
+echo "check_floorplan_negative: every fault was caught"
