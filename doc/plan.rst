@@ -258,9 +258,184 @@ Slot s selects container (2s + i) mod 32 for i from 0 to R − 1, where R is
 Cell count by slot reach
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-To be filled from the first synthesis.
+The first synthesis ran at R = 32 and at two smaller reaches, at the slow
+corner with LVT cells (run r01).
+
+.. list-table::
+   :header-rows: 1
+
+   * - R
+     - Cells
+     - Flops
+     - Cell area (um2)
+   * - 32
+     - 36,011
+     - 10,126
+     - 5,681.5
+   * - 24
+     - 33,454
+     - 10,126
+     - 5,398.2
+   * - 16
+     - 33,065
+     - 10,126
+     - 5,201.7
+
+Every reach stays below the planned 50,000 cells before layout buffers, and
+R = 32 comes nearest, so the block is built with R = 32. Every slot then
+reaches every container, and no live set is refused for reach: any set of up
+to 16 live containers can be placed. The profile compiler needs no table of
+unplaceable sets at this reach. (At R = 16 the sixteen sets of 16 consecutive
+containers from an even index could not be placed.)
 
 Floorplan
 ---------
 
-To be filled from the first synthesis.
+Outline
+~~~~~~~
+
+The outline is a 3:1 rectangle sized at 46% starting utilization, counting the
+standard cells of the synthesis at the chosen R with every flop taken as its
+scan twin (6,419.7 um2) and the 18 macros from their LEF (7,606.5 um2). The
+core is inset 2.16 um on every side and its height is a multiple of eight
+rows (2.16 um), so macros flush with the core's top keep their M4 pins on the
+tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 311.148 x 103.680 um
+   * - Core
+     - 306.828 x 99.360 um, 30,486 um2
+   * - Starting utilization
+     - 46.01%
+   * - Aspect ratio
+     - 3.001
+
+The layout scripts compute the outline from the netlist until RTL freeze,
+when it is fixed in the layout settings.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - Contents
+   * - West column
+     - 0 to 14
+     - S1 at the west pins and the S2 station
+   * - Profile macros
+     - 14 to 90, north edge
+     - The ``fakeram7_64x256`` pair, the west one mirrored (MY) so that both
+       pin edges face the channel between them, top edges flush with the core
+   * - Slot columns
+     - 92 to 296
+     - 16 columns about 12.8 um wide, slot b in column b from west to east,
+       above the bank row
+   * - Side-band banks
+     - 92 to 296, south edge
+     - 8 facing pairs, bank 2i mirrored (pins east) and bank 2i+1 not (pins
+       west), a 9 um channel between a pair, bottom edges flush with the core
+   * - East column
+     - 296 to 311
+     - S6 and the east pins
+
+The profile pair ends 2 um west of the bank row. When the two macro rows
+overlapped in x, M2 and M4 had only a 21 um gap there for the whole header
+bus (run r02). Macros keep R0 or MY, so their M4 pins stay on the grid, and
+have a 1.08 um halo. The channels in front of pin edges carry soft placement
+blockages, kept for the hold buffers of the macro inputs.
+
+Pins
+~~~~
+
+Pin order follows the bits. On the west edge the 32 bits numbered j
+(``hv_data[32k+j]``, k = 0 to 31) stand together as band j, band j above band
+j−1, in the 66 um above the bank row; ``hv_meta`` and ``hv_valid`` stand at
+the north end next to the profile macros. On the east edge the 16 bits
+numbered j of the slots (``flit_data[32s+j]``) stand in band j, at the height
+of west band j. The slot headers, the flit header and ``flit_valid`` stand in
+the north part of the east edge. West and east pins are on M4 and M6. The AXI
+pins, ``cfg_clk`` and ``cfg_rst_n`` are in the middle of the north edge; ``clk``,
+``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` in the middle of the south
+edge, on M3 and M5.
+
+With this order the 32 inputs of every slot multiplexer for bit j come from
+one band, and the long wiring is the container bus along the bands, the
+profile selects and the side-band data.
+
+Layers
+~~~~~~
+
+Signals use M1 to M7. The container bus and the slot outputs run east-west on
+M4 and M6, north-south wiring on M3 and M5. Every third M7 track, counted
+from the die's west edge, is left empty for the die's own crossing buses,
+marked by a full-height routing blockage on each. M8 and M9 carry power only.
+
+Above the bank row there are 65.8 um of core height: 1,370 M4 tracks and
+1,027 M6 tracks (pitches 48 and 64 nm). The horizontal demand peaks at the
+east end of the slot columns, where the container bus (1,024 wires) and the
+slot outputs of the columns to the west (512 data wires and about 100 for
+live bits and indices) meet: about 1,640 long wires, 68% of those tracks
+before local wiring. The crossbar's long nets are buses, so they are counted
+directly; the review of Rent's rule and net-length distribution models
+(Section IV) served only for the rest of the logic, whose nets are short
+next to these.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 follow-pin rails are tied to an M8 (horizontal) and M9 (vertical)
+mesh through M5 straps 5.38 um apart, phased so that no via pad lands on a
+reserved M7 track. Each macro has its own M5 straps. The mesh is fed through
+points on the M9 straps every 30 um in x and in y for each rail, which the
+integration notes state and sign-off's drop analysis uses.
+
+Clock trees
+~~~~~~~~~~~
+
+``clk`` enters at the middle of the south edge and ``cfg_clk`` at the north
+edge beside the AXI pins. The ``clk`` tree is bounded in skew, and the 18
+macros are clocked a little ahead of the registers, so that their 50 ps input
+hold is covered without costing their read paths. The ``cfg_clk`` tree is
+balanced against ``clk`` at the registers that cross between them.
+
+Budgets
+-------
+
+Planning figures at the slow corner (LVT) from the kit's Liberty and the
+platform's wire RC. A flop's clock-to-output is about 60 ps and its setup
+about 40 ps. The period of 1,000 ps less 30 ps of uncertainty and the 5%
+derate leaves about 920 ps for each stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate (ps)
+   * - S2 to S3: macro clock-to-output 218 plus 10%, 240 um of repeated
+       wire, setup
+     - 370
+   * - S3 to S4 in the farthest column: clock-to-output, about 205 um of
+       bus with 16 taps, select fanout to 32 bands, 32:1 multiplexer, setup
+     - 525
+   * - S3 to bank write: clock-to-output, gather over 100 um, pair select,
+       parity, macro setup 50 plus 10%
+     - 345
+   * - West input: 450 outside, input buffer and flop setup inside
+     - 530
+   * - East output: flop and output buffer, 400 outside
+     - 500
+   * - Crossing between ``clk`` and ``cfg_clk``: 1,000 ps less 55 ps of
+       uncertainty (25 ps of port arrival difference added)
+     - 945 available
+
+The first placement (run r02) met these with +34 ps; its worst paths are
+logic-bound (the counters' 32-bit increment and the bank occupancy count), not
+the long buses.
