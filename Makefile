@@ -107,3 +107,62 @@ $(BUILD)/eq/synth.pass: $(BUILD)/eq/synth.sha
 
 # Layout stages
 -include flow/flow.mk
+
+# Netlist of the placed design
+$(BUILD)/flow/4_place.v: $(BUILD)/flow/4_place.odb scripts/write_netlist.tcl
+	NETLIST_DB=$< NETLIST_V=$@ $(PNR) -exit scripts/write_netlist.tcl > $(BUILD)/flow/logs/4_place_netlist.log 2>&1
+	@test -s $@
+
+# Equivalence of the placed netlist with the RTL
+# Scan flops and chains are in this netlist, so scan_en is held at 0 and scan_out left out.
+.PHONY: eq-place
+eq-place: $(BUILD)/eq/place.pass
+
+$(BUILD)/eq/place.sha: $(BUILD)/flow/4_place.v FORCE
+	@$(call content_stamp,$@,$(BUILD)/flow/4_place.v $(RTL) $(EQ_LAYOUT_LIBS) $(EQ_PROVE) $(wildcard tools/eq/*),$(EQ_RUN) $(SYNTH_VERSION) $(EQCHECK_VERSION))
+
+$(BUILD)/eq/place.pass: $(BUILD)/eq/place.sha
+	@rm -f $@
+	$(EQ_RUN) --top $(TOP) --libs "$(EQ_LAYOUT_LIBS)" --work $(BUILD)/eq/place --netlist $(BUILD)/flow/4_place.v --stitched $(RTL)
+	@touch $@
+
+# Placed design check and its negative test
+CHECK_PLACED_LOG = $(BUILD)/flow/logs/check_placed.log
+.PHONY: check-placed check-placed-negative
+check-placed: $(BUILD)/flow/4_place.odb
+	CHECK_DB=$< CHECK_SDC=$(SDC_FUNC) $(PNR) -exit scripts/check_placed.tcl 2>&1 | tee $(CHECK_PLACED_LOG)
+	@! grep -q "not found" $(CHECK_PLACED_LOG) || { echo "FAIL a constraint matches nothing"; exit 1; }
+
+check-placed-negative: $(BUILD)/flow/4_place.odb
+	PNR="$(PNR)" scripts/check_placed_negative.sh $< $(SDC_FUNC) $(BUILD)/flow/negative_placed
+
+# Sign-off checks run in CI
+SIGNOFF_CONFIG := signoff/hv_slicer.toml
+SIGNOFF_JOBS ?= 4
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+.PHONY: signoff-function signoff-early
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
+
+signoff-early: $(BUILD)/flow/4_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
+
+# Simulator runs with random and all-ones starts, and the unit benches
+.PHONY: bench-sim unit-bench
+bench-sim:
+	tests/run_bench.sh
+
+unit-bench:
+	tests/run_unit.sh
+
+# Continuous integration
+# The function checks run beside the flow; everything after placement waits for it.
+.PHONY: ci ci-flow
+ci-flow: place
+	$(MAKE) check-placed check-placed-negative check-floorplan check-floorplan-negative eq-place signoff-early
+
+ci:
+	$(MAKE) -j 3 signoff-function ci-flow bench-sim
+	$(MAKE) unit-bench
+	@echo "CI PASS"
