@@ -32,6 +32,26 @@ if {[check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no
   fail "the timer reports unconstrained or unclocked points (listed above)"
 }
 
+# Check the clock ports' arrival difference is in the crossing paths' uncertainty
+# The integration notes allow 25 ps between the clk and cfg_clk ports, on top of the
+# specification's 30 ps (setup) and 10 ps (hold).
+puts "check: uncertainty between clk and cfg_clk"
+set port_difference 25.0
+foreach {from to} {clk cfg_clk cfg_clk clk} {
+  foreach {delay least} [list max [expr {30.0 + $port_difference}] min [expr {10.0 + $port_difference}]] {
+    sta::redirect_string_begin
+    report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay
+    set report [sta::redirect_string_end]
+    if {![regexp -line {^\s*(-?[0-9.]+)\s+[-0-9.]+\s+inter-clock uncertainty} $report -> value]} {
+      fail "no inter-clock uncertainty on the $delay path from $from to $to"
+      continue
+    }
+    if {abs($value) < $least - 0.001} {
+      fail "uncertainty from $from to $to ($delay) is [expr {abs($value)}] ps, less than $least ps"
+    }
+  }
+}
+
 # Check placement legality
 puts "check: placement legality"
 if {[catch {check_placement -verbose} message]} {

@@ -54,6 +54,15 @@ else
     echo "PASS unmatched constraint rejected"
 fi
 
+# Check a missing port arrival difference fails
+grep -v "set_clock_uncertainty -from" "$sdc" > "$work/no_port_difference.sdc"
+if run_check "$placed" "$work/no_port_difference.sdc" "$work/no_port_difference.log"; then
+    echo "FAIL missing clock port arrival difference accepted"
+    failed=1
+else
+    echo "PASS missing clock port arrival difference rejected"
+fi
+
 # Check an unconstrained endpoint fails
 grep -v "set_output_delay" "$sdc" > "$work/unconstrained.sdc"
 if run_check "$placed" "$work/unconstrained.sdc" "$work/unconstrained.log"; then
