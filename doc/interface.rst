@@ -344,6 +344,8 @@ Six 32-bit counters count events on ``clk``. They wrap at 2\ :sup:`32`.
      - Containers b+16 dropped because container b was deferred by the same
        profile
 
+Each event is counted a fixed number of cycles, at most 8, after the edge at
+which its header is accepted (or, for a flush, at which traffic enable falls).
 A counter read returns the counter's value at one ``clk`` edge between the
 acceptance of the read address and the read response. A clear of counter k
 takes effect at one ``clk`` edge between the acceptance of the write and its
@@ -372,7 +374,8 @@ cycle after a reset ends; it is accepted once the ready rises.
 
 Responses are OKAY (0) or SLVERR (2). The address bits 1:0 are ignored. Bytes
 are enabled by ``s_axi_wstrb``. A write with no strobe set changes nothing,
-and gets OKAY where the address is mapped.
+and gets OKAY where the address is mapped and writable (a write to ID or to a
+counter gets SLVERR whatever its strobes).
 
 Registers
 ~~~~~~~~~
@@ -552,7 +555,8 @@ Let edge r be the first ``clk`` edge at which ``rst_n`` is sampled low.
   An AXI access that was accepted before the reset completes exactly once,
   with its normal outcome, except that a counter read returns 0 when it is
   captured while the counters are held in reset, and a CTRL write that takes
-  effect during the reset cannot enable traffic.
+  effect during the reset, or in the two ``clk`` cycles after ``rst_n``
+  rises, cannot enable traffic.
 * STATUS bit 8 is set.
 * The configuration slave accepts no new access from at most two
   ``cfg_clk`` edges after edge r until at most four ``cfg_clk`` cycles
