@@ -108,9 +108,12 @@ $(BUILD)/eq/synth.pass: $(BUILD)/eq/synth.sha
 # Layout stages
 -include flow/flow.mk
 
+# Scan shift simulation and bus plan
+include checks.mk
+
 # Netlist of the placed design
 $(BUILD)/flow/4_place.v: $(BUILD)/flow/4_place.odb scripts/write_netlist.tcl
-	NETLIST_DB=$< NETLIST_V=$@ $(PNR) -exit scripts/write_netlist.tcl > $(BUILD)/flow/logs/4_place_netlist.log 2>&1
+	FLOW_BUILD=$(BUILD)/flow NETLIST_DB=$< NETLIST_V=$@ $(PNR) -exit scripts/write_netlist.tcl > $(BUILD)/flow/logs/4_place_netlist.log 2>&1
 	@test -s $@
 
 # Equivalence of the placed netlist with the RTL
@@ -130,11 +133,11 @@ $(BUILD)/eq/place.pass: $(BUILD)/eq/place.sha
 CHECK_PLACED_LOG = $(BUILD)/flow/logs/check_placed.log
 .PHONY: check-placed check-placed-negative
 check-placed: $(BUILD)/flow/4_place.odb
-	CHECK_DB=$< CHECK_SDC=$(SDC_FUNC) $(PNR) -exit scripts/check_placed.tcl 2>&1 | tee $(CHECK_PLACED_LOG)
+	FLOW_BUILD=$(BUILD)/flow CHECK_DB=$< CHECK_SDC=$(SDC_FUNC) $(PNR) -exit scripts/check_placed.tcl 2>&1 | tee $(CHECK_PLACED_LOG)
 	@! grep -q "not found" $(CHECK_PLACED_LOG) || { echo "FAIL a constraint matches nothing"; exit 1; }
 
 check-placed-negative: $(BUILD)/flow/4_place.odb
-	PNR="$(PNR)" scripts/check_placed_negative.sh $< $(SDC_FUNC) $(BUILD)/flow/negative_placed
+	FLOW_BUILD=$(BUILD)/flow PNR="$(PNR)" scripts/check_placed_negative.sh $< $(SDC_FUNC) $(BUILD)/flow/negative_placed
 
 # Sign-off checks run in CI
 SIGNOFF_CONFIG := signoff/hv_slicer.toml
@@ -160,7 +163,8 @@ unit-bench:
 # The function checks run beside the flow; everything after placement waits for it.
 .PHONY: ci ci-flow
 ci-flow: place
-	$(MAKE) check-placed check-placed-negative check-floorplan check-floorplan-negative eq-place signoff-early
+	$(MAKE) check-placed check-placed-negative check-floorplan check-floorplan-negative eq-place signoff-early \
+	    scan-shift scan-shift-negative
 
 ci:
 	$(MAKE) -j 3 signoff-function ci-flow bench-sim

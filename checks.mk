@@ -1,0 +1,44 @@
+# Scan shift simulation and bus plan
+
+BUILD ?= build
+PYTHON ?= python3
+ifndef PNR
+$(error PNR is not set: include the tool settings before checks.mk)
+endif
+
+# Scan shift simulation
+# SCAN_NETLIST selects the netlist, for example make scan-shift SCAN_NETLIST=build/flow/final.v
+SCAN_NETLIST ?= $(BUILD)/flow/4_place.v
+SCAN_CHAIN_REPORT ?= $(BUILD)/flow/reports/scan_chains.rpt
+SCAN_DIR := $(BUILD)/dft
+SCAN_THREADS := 4
+SCAN_HOOK := tools/scan_sim.sh
+scan_shift_options = --cell-models $(FLOW_HOME)/platforms/asap7/verilog/stdcell \
+    $(foreach model,$(wildcard tb/cells/*.sv tb/macros/*.sv),--model $(model)) \
+    --chain-report $(SCAN_CHAIN_REPORT) --sim-hook $(SCAN_HOOK) --threads $(SCAN_THREADS)
+
+.PHONY: scan-shift scan-shift-negative
+scan-shift: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR)
+	SIM=$(SIM) $(PYTHON) scripts/scan_shift.py --netlist $< --work $(SCAN_DIR)/shift $(scan_shift_options) \
+	    2>&1 | tee $(SCAN_DIR)/scan_shift.log
+
+scan-shift-negative: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR)
+	SIM=$(SIM) $(PYTHON) scripts/scan_shift_negative.py --netlist $< --work $(SCAN_DIR)/negative \
+	    $(scan_shift_options) 2>&1 | tee $(SCAN_DIR)/scan_shift_negative.log
+
+# Bus plan
+# BUS_PLAN_DB selects the checkpoint, for example the routed one once it is built.
+BUS_PLAN_DB ?= $(BUILD)/flow/5_groute.odb
+BUS_PLAN_SDC ?= constraints/func.sdc
+BUS_PLAN_DOC := doc/bus_plan.rst
+BUS_PLAN_DIR := $(BUILD)/busplan
+BUS_PLAN_THREADS := 4
+
+.PHONY: bus-plan
+bus-plan: $(BUS_PLAN_DB)
+	@mkdir -p $(BUS_PLAN_DIR)
+	FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(BUILD)/flow BUS_PLAN_DB=$< BUS_PLAN_SDC=$(BUS_PLAN_SDC) \
+	    BUS_PLAN_DOC=$(BUS_PLAN_DOC) BUS_PLAN_COMMIT=$$(git describe --always --dirty) \
+	    BUS_PLAN_THREADS=$(BUS_PLAN_THREADS) $(PNR) -exit scripts/bus_plan.tcl 2>&1 | tee $(BUS_PLAN_DIR)/bus_plan.log
