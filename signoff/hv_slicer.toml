@@ -1,13 +1,16 @@
-include = "signoff/hv_slicer.limits.toml"
+include = ["signoff/hv_slicer.limits.toml", "signoff/hv_slicer.sources.toml"]
 design = "design.json"
 
 # both clocks come from one source, cfg_clk divided by two outside the block
 related_clocks = [["clk", "cfg_clk"]]
 
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -30,3 +33,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the layout scripts after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["hv_meta[6]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "metadata bit 6 is reserved (the flit header carries the table bit there), and AXI address bits 1:0 are ignored"
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+
+[[rebuilt]]
+committed = "signoff/hv_slicer.sources.toml"
+built = "build/flow/power_sources.toml"
