@@ -17,6 +17,50 @@ proc macros_of {block master_name} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
+# Fence the cells whose unescaped names match a pattern
+# Synthesis names some inverters after the top level, so a fence also takes every
+# single-input cell that one of its cells drives alone. No other cell may enter a fence.
+proc fence {block name pattern box} {
+  global dbu
+  lassign $box x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set members {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [regexp $pattern [string map {\\ ""} [$inst getName]]]} {
+      lappend members $inst
+    }
+  }
+  if {[llength $members] == 0} {
+    error "no cells match $pattern for fence $name"
+  }
+  foreach inst $members {
+    $region addInst $inst
+  }
+  set followers 0
+  foreach inst $members {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+      if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set load [[lindex $loads 0] getInst]
+      set inputs [lsearch -all -inline -regexp [lmap pin [$load getITerms] {
+        expr {[$pin isInputSignal] ? [[$pin getMTerm] getName] : ""}}] {.}]
+      if {[llength $inputs] == 1 && [$load getRegion] eq "NULL" && ![[$load getMaster] isBlock]} {
+        $region addInst $load
+        incr followers
+      }
+    }
+  }
+  return [expr {[llength $members] + $followers}]
+}
+
 # Sum the cell area with every flop counted as its scan twin
 set twin_of [dict create {*}$scan_twins]
 set cell_area 0.0
@@ -111,14 +155,14 @@ if {[llength $profile_macros] != 2 || [dict size $bank_macros] != $slot_count} {
 set ram_width [expr {double([[[lindex $profile_macros 0] getMaster] getWidth]) / $dbu}]
 set ram_height [expr {double([[[lindex $profile_macros 0] getMaster] getHeight]) / $dbu}]
 lassign $profile_x profile_west profile_east
-set ram_y [expr {$core_y1 - $ram_height}]
+set ram_y $core_y0
 set ram_west_x [snap $profile_west $core_x0 $site_width]
 set ram_east_x [snap [expr {$profile_east - $ram_width}] $core_x0 $site_width]
 place_macro -macro_name [[lindex $profile_macros 0] getName] -location [list $ram_west_x $ram_y] \
   -orientation MY -exact
 place_macro -macro_name [[lindex $profile_macros 1] getName] -location [list $ram_east_x $ram_y] \
   -orientation R0 -exact
-set channels [list [list [expr {$ram_west_x + $ram_width}] $ram_y $ram_east_x $core_y1]]
+set channels [list [list [expr {$ram_west_x + $ram_width}] $ram_y $ram_east_x [expr {$ram_y + $ram_height}]]]
 
 # Place the side-band banks under their slot columns
 # Bank 2i is mirrored so that each pair faces its own channel. The channel narrows only
@@ -141,6 +185,41 @@ for {set pair 0} {$pair < $slot_count / 2} {incr pair} {
 foreach inst [concat $profile_macros [dict values $bank_macros]] {
   $inst setPlacementStatus FIRM
 }
+
+# Put the container bus register at the west end of the slot columns
+set band_bottom [expr {$core_y0 + max($bank_height, $ram_height)}]
+set fenced [fence $block bus_register $bus_register_cells [list \
+  [snap [expr {$slot_columns_west - $bus_register_width}] $core_x0 $site_width] $band_bottom \
+  $slot_columns_west $core_y1]]
+puts "Fenced $fenced cells of the container bus register"
+
+# Give each slot a strip in its own column and each bank a strip above its pin channel
+# Column 2i is the west half of pair i and column 2i+1 the east half. The bank strips meet
+# over the middle of the pair's channel, and the slot strips lie at the outer edges of the
+# pair, which leaves room between them for the merge logic and the repeaters.
+set column_y0 [expr {$core_y0 + $bank_height}]
+set column_counts {}
+for {set slot 0} {$slot < $slot_count} {incr slot} {
+  set pair_x0 [expr {$slot_columns_west + ($slot / 2) * $pair_pitch}]
+  set middle [expr {$pair_x0 + $pair_pitch / 2}]
+  if {$slot % 2 == 0} {
+    set slot_box [list [expr {$pair_x0 + $strip_margin}] [expr {$pair_x0 + $strip_margin + $slot_strip_width}]]
+    set bank_box [list [expr {$middle - $bank_strip_gap / 2 - $bank_strip_width}] [expr {$middle - $bank_strip_gap / 2}]]
+  } else {
+    set pair_x1 [expr {$pair_x0 + $pair_pitch}]
+    set slot_box [list [expr {$pair_x1 - $strip_margin - $slot_strip_width}] [expr {$pair_x1 - $strip_margin}]]
+    set bank_box [list [expr {$middle + $bank_strip_gap / 2}] [expr {$middle + $bank_strip_gap / 2 + $bank_strip_width}]]
+  }
+  set counts {}
+  foreach kind {slot bank} pattern [list $slot_strip_cells $bank_strip_cells] box [list $slot_box $bank_box] {
+    lassign $box x0 x1
+    set x0 [snap $x0 $core_x0 $site_width]
+    set x1 [snap $x1 $core_x0 $site_width]
+    lappend counts [fence $block ${kind}_strip_$slot [format $pattern $slot] [list $x0 $column_y0 $x1 $core_y1]]
+  }
+  lappend column_counts [join $counts +]
+}
+puts "Fenced slot and bank cells by column: [join $column_counts {, }]"
 
 # Keep unrelated logic out of the pin channels
 # The blockages are soft, so the legalizer can still put hold buffers there later.

@@ -39,7 +39,11 @@ add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitc
   -offset [expr {$m9_strap_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $via67_cut_pitch -ongrid $reserved_layer
+# Hold the M5 to M8 stacks to a few rows of cuts. Filling the 1 um width of each M8
+# strap, they blocked 14 M6 tracks at every M5 strap, and global routing overflowed in
+# the gcell rows under the M8 straps.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $via67_cut_pitch -ongrid $reserved_layer \
+  -max_rows $via58_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $via89_cut_pitch
 
 # Macro grids

@@ -5,16 +5,27 @@ source [file join [file dirname [info script]] load.tcl]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Give the placer the router's reserve, so that it judges congestion as the router will
+foreach {layers share} $groute_adjustments {
+  set_global_routing_layer_adjustment $layers $share
+}
+
 # Place
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-# Repair slew, load and fanout
-# The SDC holds scan_en at 0, and repair leaves a net under case analysis unbuffered, so the
-# case is lifted while repair_design builds the scan enable's buffer tree.
+# Give each tied pin its own tie cell
+# The netlist ties the unused macro inputs of all 18 macros to two cells, whose nets would
+# otherwise cross the die and take a buffer tree.
+repair_tie_fanout
+
+# Buffer the ports, then repair slew, load and fanout
+# The SDC holds scan_en at 0, and repairs leave a port or net under case analysis
+# unbuffered, so the case is lifted while its port buffer and buffer tree are built.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
@@ -24,10 +35,6 @@ check_placement
 
 # Report
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count $timing_report_paths -fields {slew cap fanout} -digits 1 \
-  > [file join $report_dir 4_place_setup.rpt]
-report_checks -path_delay min -group_path_count $timing_report_paths -digits 1 \
-  > [file join $report_dir 4_place_hold.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > [file join $report_dir 4_place_drv.rpt]
 report_stage 4_place

@@ -86,17 +86,16 @@ proc bus_bits {block pattern} {
 set width_dbu [expr {round($die_width * $dbu)}]
 set height_dbu [expr {round($die_height * $dbu)}]
 set keepout_dbu [expr {round($pin_corner_keepout * $dbu)}]
-set band_low [expr {round(($core_y0 + $bank_height) * $dbu)}]
+set band_low [expr {round(($core_y0 + max($bank_height, $ram_height)) * $dbu)}]
 set band_count 32
 set container_count 32
 
-# West edge: metadata and valid at the north end, next to the profile macros
+# West edge: metadata and valid just below the bands, next to the profile macros
 set meta_names [concat [bus_bits $block hv_meta*] [bus_bits $block hv_valid]]
-set west_slots [pin_slots $block $tech $pin_layers_ew y $band_low [expr {$height_dbu - $keepout_dbu}] \
-  $pin_track_step]
+set west_slots [pin_slots $block $tech $pin_layers_ew y $keepout_dbu [expr {$band_low - 1}] $pin_track_step]
 set meta_slots [lrange $west_slots end-[expr {[llength $meta_names] - 1}] end]
 place_on_edge $meta_names $meta_slots west
-set band_high [expr {[lindex $meta_slots 0 0] - 1}]
+set band_high [expr {$height_dbu - $keepout_dbu}]
 
 # Bit-major bands: bit j of every container shares band j on both edges
 set band_step [expr {double($band_high - $band_low) / $band_count}]
@@ -147,6 +146,8 @@ set south_names [concat [lrange $scan_names 0 [expr {$half - 1}]] rst_n clk scan
   [lrange $scan_names $half end]]
 place_on_edge $south_names [centred $edge_slots [llength $south_names] [expr {round($south_centre * $dbu)}]] south
 
-# East edge: headers and valid where the placer finds them shortest
+# East edge: headers and valid below the bands, where the placer finds them shortest
+# Their wires then keep out of the band rows, which the container bus and the flit data fill.
 place_pins -hor_layers $pin_layers_ew -ver_layers $pin_layers_ns \
-  -exclude left:* -exclude top:* -exclude bottom:*
+  -exclude left:* -exclude top:* -exclude bottom:* \
+  -exclude right:[expr {double($band_low) / $dbu}]-$die_height

@@ -7,9 +7,12 @@ set cell_lefs {}
 foreach vt {R L SL} {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
+# The bank macro is read from a run-time copy of its view. The platform's view runs its
+# M4 supply stripes to 0.024 um from 78 of its signal pins, closer than any wire into
+# those pins may come, so the copy draws them back to the edge of its M4 obstruction.
 set macro_lefs [list \
   $platform_dir/lef/fakeram7_64x256.lef \
-  $platform_dir/lef/fakeregfile_128x64.lef]
+  $::env(FLOW_BUILD)/views/fakeregfile_128x64.lef]
 set lib_dir $platform_dir/lib/NLDM
 set slow_libs {}
 foreach vt {LVT RVT SLVT} {
@@ -20,8 +23,12 @@ foreach vt {LVT RVT SLVT} {
     $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+# The macros have one typical view, which serves both corners.
 lappend slow_libs $lib_dir/fakeram7_64x256.lib $lib_dir/fakeregfile_128x64.lib
+lappend fast_libs $lib_dir/fakeram7_64x256.lib $lib_dir/fakeregfile_128x64.lib
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 
 # Cells kept out of layout repair
@@ -40,14 +47,28 @@ set frozen_die {}
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Floorplan: macro regions, in um from the die's west edge
-# The profile pair ends 2 um short of the bank row. Where both macro rows overlap in x,
-# M2 and M4 are left with a 21 um gap between them and the header bus overflowed there.
+# Both macro rows stand on the south edge. With the profile pair on the north edge, the
+# header bus had only M6 over it and met the bank row's M1 to M4 blockage in a 19 um gap
+# at x 90, where global routing overflowed by 1,000 tracks.
 set profile_x {14.0 90.0}
 set slot_columns_west 92.0
 set slot_columns_east_margin 15.0
 set slot_count 16
 set bank_channel 9.0
 set macro_halo 1.08
+
+# Floorplan: fences in the slot region, widths in um
+# Patterns match unescaped instance names, %d standing for the slot. The two bank strips
+# of a pair stand over its pin channel with a gap between them, and the slot strips at
+# the pair's outer edges. Strips of 4.25 um held the bank logic at 55% and overflowed.
+set bus_register_width 16.0
+set bus_register_cells {^u_xbar\.(?!g_slot)}
+set slot_strip_width 3.5
+set slot_strip_cells {^u_xbar\.g_slot\[%d\]\.}
+set bank_strip_width 5.5
+set bank_strip_gap 2.0
+set bank_strip_cells {^u_sideband\.g_bank\[%d\]\.}
+set strip_margin 0.5
 
 # Floorplan: taps
 set tap_master TAPCELL_ASAP7_75t_R
@@ -79,6 +100,7 @@ set m9_strap_pitch 7.5
 # Cut pitches hold pdngen's stacked vias to the spacing that the V6 and V8 rules want.
 set via67_cut_pitch {0.34 0.08}
 set via89_cut_pitch {0.114 0.114}
+set via58_rows 6
 set source_pitch 30.0
 
 # Placement
@@ -87,5 +109,30 @@ set place_seed 1
 set scan_chain_limit 600
 set timing_report_paths 10
 
-# Global route
-set groute_adjustment 0.25
+# Clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx24_ASAP7_75t_L}
+set clock_max_skew 30
+# The macros' clock pins are clocked ahead of the registers' mean arrival, by this many ps
+# at the fast corner, where their 50 ps input hold binds.
+set macro_clock_advance 30
+set macro_clock_root_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_max_skew 20
+set balance_buffer BUFx4_ASAP7_75t_L
+
+# Timing repair, in ps
+set setup_margin 0
+set hold_margin 5
+
+# Global route: share of each layer's tracks kept back for the detailed router
+# M1 to M3 reach the cells' pins. M4 to M7 carry the container bus and the flit bands as
+# long straight wires and need less, and the placer reads the same shares.
+set groute_adjustments {M1-M3 0.25 M4-M7 0.10}
+# The stage stops above this many tracks over the adjusted capacity. A track or two under
+# the M8 straps, where raw tracks are still free, is left to the detailed router.
+set groute_overflow_limit 5
+
+# Fill
+# Decap cells carry M1 shapes that can meet routed wires, so only fillers go in after routing.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

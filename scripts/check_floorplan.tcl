@@ -144,8 +144,8 @@ foreach inst $profile_macros expected {MY R0} {
   if {[$inst getOrient] ne $expected} {
     lappend orientation_errors "$name [$inst getOrient], expected $expected"
   }
-  if {[$box yMax] != [$core yMax]} {
-    lappend region_errors "$name top edge at [um [$box yMax]], core top [um [$core yMax]]"
+  if {[$box yMin] != [$core yMin]} {
+    lappend region_errors "$name bottom edge at [um [$box yMin]], core bottom [um [$core yMin]]"
   }
   if {[$box xMin] < ($profile_west - $tolerance) * $dbu || [$box xMax] > ($profile_east + $tolerance) * $dbu} {
     lappend region_errors "$name at x [um [$box xMin]] to [um [$box xMax]], outside $profile_west to $profile_east"
@@ -172,7 +172,7 @@ foreach bank [lsort -integer [dict keys $bank_macros]] {
 check [expr {[llength $orientation_errors] == 0}] \
   "profile pair MY and R0, even banks MY, odd banks R0[summary $orientation_errors]"
 check [expr {[llength $region_errors] == 0}] \
-  "profile macros flush with the core top in their region, banks flush with the core bottom under their slot columns[summary $region_errors]"
+  "profile macros and banks flush with the core bottom in their regions, banks under their slot columns[summary $region_errors]"
 
 # Macro pins on the M4 tracks
 set m4 [$tech findLayer M4]
@@ -294,8 +294,9 @@ foreach bterm [$block getBTerms] {
 check [expr {[llength $misplaced] == 0}] \
   "every port on its edge and layer[summary $misplaced]"
 
-# Bit-major bands, the same on both edges
-set band_floor [expr {[$core yMin] + [[[dict get $bank_macros 0] getMaster] getHeight]}]
+# Bit-major bands, the same on both edges, above both macro rows
+set band_floor [expr {[$core yMin] + max([[[dict get $bank_macros 0] getMaster] getHeight],
+  [[[lindex $profile_macros 0] getMaster] getHeight])}]
 set band_errors {}
 set previous_top -1
 for {set bit 0} {$bit < 32} {incr bit} {
@@ -326,23 +327,51 @@ for {set bit 0} {$bit < 32} {incr bit} {
     lappend band_errors "band $bit not above band [expr {$bit - 1}]"
   }
   if {$low < $band_floor} {
-    lappend band_errors "band $bit below the bank row"
+    lappend band_errors "band $bit below the top of the macro rows"
+  }
+  if {$bit == 0} {
+    set bands_bottom $low
   }
   set previous_top $high
 }
 foreach name [dict keys $pin_y hv_meta*] {
-  if {[dict get $pin_y $name] <= $previous_top} {
-    lappend band_errors "$name not north of the bands"
+  if {[info exists bands_bottom] && ([dict get $pin_y $name] >= $bands_bottom || [dict get $pin_y $name] < [$core yMin])} {
+    lappend band_errors "$name not between the core bottom and the bands, beside the profile macros"
   }
 }
 check [expr {[llength $band_errors] == 0}] \
   "header and flit bits in 32 bands by bit[summary $band_errors]"
 
+# Slot columns: the multiplexer of slot b in column b, west to east
+set columns_west $slot_columns_west
+set slot_errors {}
+set slot_x [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_xbar\.g_slot\[([0-9]+)\]\.} [string map {\\ ""} [$inst getName]] -> slot]} {
+    dict lappend slot_x $slot [expr {double([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2 / $dbu}]
+  }
+}
+set column_pitch [expr {($columns_east - $columns_west) / $slot_count}]
+for {set slot 0} {$slot < $slot_count} {incr slot} {
+  if {![dict exists $slot_x $slot]} {
+    lappend slot_errors "slot $slot has no cells"
+    continue
+  }
+  set low [expr {$columns_west + $slot * $column_pitch - $tolerance}]
+  set high [expr {$columns_west + ($slot + 1) * $column_pitch + $tolerance}]
+  set outside [llength [lmap x [dict get $slot_x $slot] {expr {$x < $low || $x > $high ? $x : [continue]}}]]
+  if {$outside > 0} {
+    lappend slot_errors "slot $slot with $outside cells outside x [format %.1f $low] to [format %.1f $high]"
+  }
+}
+check [expr {[llength $slot_errors] == 0}] \
+  "the cells of slot b lie in column b of $slot_count from x $columns_west[summary $slot_errors]"
+
 # Routing layers
 set layer_range_ok [regexp {^M([0-9])-M([0-9])$} $signal_layers -> lowest highest]
 check [expr {$layer_range_ok && $lowest >= 1 && $highest == 7}] "signal layers $signal_layers within M1 to M7, up to M7"
 check [expr {[regexp {^M[0-9]-M([0-9])$} $clock_layers -> clock_top] && $clock_top <= 7}] "clock layers $clock_layers up to M7 at most"
-foreach stage {4_place 5_groute} {
+foreach stage {4_place 5_groute 6_cts 7_groute 8_route} {
   set stage_file [file join $script_dir .. flow $stage.tcl]
   set text [read [set channel [open $stage_file]]]
   close $channel

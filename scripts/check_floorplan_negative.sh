@@ -57,6 +57,11 @@ sed "/^    - hv_data\[0\] + NET/,/FIXED/s/FIXED ( [0-9]* [0-9]* )/FIXED ( 151000
   "$placed" > "$work/pin_side.def"
 run_check pin_side "$floorplan" "$work/pin_side.def" "$settings" "every port on its edge"
 
+# Cell of slot 0 moved into the easternmost column
+sed '0,/^\(    - u_xbar.g_slot\\\[0\\\]\.u_slot\.\S* \S*\) + PLACED ( [0-9]* \([0-9]*\) )/s//\1 + PLACED ( 290000 \2 )/' \
+  "$placed" > "$work/slot_column.def"
+run_check slot_column "$floorplan" "$work/slot_column.def" "$settings" "the cells of slot b"
+
 # First reserved M7 blockage moved onto a free track
 sed '0,/- LAYER M7 RECT ( \([0-9]*\) 0 )/{s/- LAYER M7 RECT ( 0 0 ) ( 32 /- LAYER M7 RECT ( 64 0 ) ( 96 /}' \
   "$placed" > "$work/m7_open.def"

@@ -2,6 +2,7 @@
 """Routing congestion map"""
 
 import argparse
+import os
 import re
 import struct
 import sys
@@ -14,9 +15,9 @@ import numpy as np
 def read_settings(path, names):
     values = {}
     for line in open(path):
-        words = line.split()
+        words = line.split(maxsplit=2)
         if len(words) == 3 and words[0] == "set" and words[1] in names:
-            values[words[1]] = words[2]
+            values[words[1]] = words[2].strip().strip("{}").split()
     missing = [name for name in names if name not in values]
     if missing:
         sys.exit(f"error: {', '.join(missing)} not set in {path}")
@@ -98,6 +99,10 @@ def read_overflow(path):
     boxes = []
     if not path:
         return boxes
+    if not os.path.exists(path):
+        # The router writes its report only where some gcell overflows.
+        print(f"No congestion report {path}: no gcell overflowed")
+        return boxes
     for match in re.finditer(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", open(path).read()):
         boxes.append(tuple(float(v) for v in match.groups()))
     return boxes
@@ -132,14 +137,19 @@ def main():
     parser.add_argument("--guide", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--macro-lef", action="append", default=[])
-    parser.add_argument("--settings", required=True, help="layout settings, for the layer range and adjustment")
+    parser.add_argument("--settings", required=True, help="layout settings, for the layer range and adjustments")
     parser.add_argument("--report", help="congestion report of the router, for the overflow marks")
     parser.add_argument("--png", required=True)
     parser.add_argument("--scale", type=int, default=3)
     args = parser.parse_args()
 
-    settings = read_settings(args.settings, ("signal_layers", "groute_adjustment"))
-    adjustment = float(settings["groute_adjustment"])
+    settings = read_settings(args.settings, ("signal_layers", "groute_adjustments"))
+    shares = settings["groute_adjustments"]
+    adjustment = {}
+    for layers, share in zip(shares[0::2], shares[1::2]):
+        first, last = (int(name[1:]) for name in (layers.split("-") * 2)[:2])
+        for index in range(first, last + 1):
+            adjustment[f"M{index}"] = float(share)
     directions = read_lef_layers(args.tech_lef)
     macros = read_lef_macros(args.macro_lef)
     units, die, tracks, placed, blockages = read_def(args.def_file, macros)
@@ -149,7 +159,7 @@ def main():
         sys.exit(f"error: no route guides in {args.guide}")
     print(f"Read {args.guide}: {len(guides)} guides")
 
-    low, high = (int(name[1:]) for name in settings["signal_layers"].split("-"))
+    low, high = (int(name[1:]) for name in settings["signal_layers"][0].split("-"))
     layers = [f"M{index}" for index in range(low, high + 1)]
 
     # Gcell grid from the guides' smallest boxes
@@ -185,7 +195,7 @@ def main():
         for _, master, (x0, y0, x1, y1) in placed:
             if layer in macros[master]["obs"]:
                 grid[y0 // gcell:-(-y1 // gcell), x0 // gcell:-(-x1 // gcell)] = 0
-        capacity[layer] = np.maximum(grid, 0) * (1.0 - adjustment)
+        capacity[layer] = np.maximum(grid, 0) * (1.0 - adjustment.get(layer, 0.0))
 
     # Demand: nets crossing each gcell on each layer
     demand = {layer: np.zeros((rows, columns)) for layer in layers}

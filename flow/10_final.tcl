@@ -1,0 +1,49 @@
+# Final hold repair, fill and views
+
+set stage_input [file join $::env(FLOW_BUILD) 9_repair.odb]
+set stage_corners {slow fast}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set drc_report [file join $report_dir final_drc.rpt]
+
+# Repair hold once more on freshly extracted wires and route the changes
+# The session that made the last changes timed the changed nets on estimates only.
+time_on_wires extract_wires [file join $build_dir 9_repair.spef]
+global_route -start_incremental
+# Hold is repaired only where it fails, since the repair also pads the ends that meet it
+# narrowly, with up to 0.6% of the cell area a call.
+if {[worst_slack -min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+join_fences
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $drc_report -verbose 1
+set violations [detailed_route_num_drvs]
+puts "Detailed route left $violations violations after the repairs"
+if {$violations > 0} {
+  error "$violations routing violations are left, see $drc_report"
+}
+
+# Fill the rows and tie the new cells to the supplies
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# Save the layout
+write_db [file join $build_dir final.odb]
+write_def [file join $build_dir final.def]
+
+# Write the netlist without and with the physical cells
+set physical_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+      lappend physical_masters [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_masters [file join $build_dir final.v]
+write_verilog -include_pwr_gnd [file join $build_dir final_physical.v]

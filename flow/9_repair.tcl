@@ -1,0 +1,40 @@
+# Post-route clock chains and timing repair
+
+set stage_input [file join $::env(FLOW_BUILD) 8_route.odb]
+set stage_corners {slow fast}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] clock_chains.tcl]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set drc_report [file join $report_dir 9_repair_drc.rpt]
+
+# Set the clock chains again and repair timing on the extracted wires
+# The chains were set on estimated wires. Setup is repaired only where it fails, since the
+# repair also resizes cells that meet timing, whose nets would all be routed again.
+time_on_wires extract_wires [file join $build_dir 8_route.spef]
+global_route -start_incremental
+set_clock_chains $block
+if {[worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+# Hold is repaired only where it fails, since the repair also pads the ends that meet it
+# narrowly, with up to 0.6% of the cell area a call.
+if {[worst_slack -min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+join_fences
+detailed_placement
+global_route -end_incremental
+
+# Route the changes
+detailed_route -output_drc $drc_report -verbose 1
+set violations [detailed_route_num_drvs]
+puts "Detailed route left $violations violations after the repairs"
+if {$violations > 0} {
+  error "$violations routing violations are left, see $drc_report"
+}
+
+# Save
+write_db [file join $build_dir 9_repair.odb]
+write_def [file join $build_dir 9_repair.def]
