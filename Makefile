@@ -170,3 +170,19 @@ ci:
 	$(MAKE) -j 3 signoff-function ci-flow bench-sim
 	$(MAKE) unit-bench
 	@echo "CI PASS"
+
+# Full sign-off
+# Rebuilds the layout to GDS, runs the sign-off command, then the project's own checks on
+# the final layout; the verdict is the sign-off command's, and every own check must pass.
+SIGNOFF_FULL_JOBS ?= 6
+.PHONY: signoff signoff-own
+signoff: layout
+	@mkdir -p $(BUILD)/signoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --out $(BUILD)/signoff/hv_slicer || status=1; \
+	$(MAKE) signoff-own || status=1; \
+	exit $$status
+
+signoff-own: layout
+	$(MAKE) check-floorplan scan-shift bus-plan bench-sim unit-bench \
+	    SCAN_NETLIST=$(BUILD)/flow/final.v BUS_PLAN_DB=$(BUILD)/flow/final.odb

@@ -3,7 +3,7 @@
 BUILD ?= build
 FLOW_DIR := $(BUILD)/flow
 FLOW_SDC ?= constraints/func.sdc
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 FLOW_STAGES := 2_floorplan 3_pdn 4_place 5_groute 6_cts 7_groute 8_route 9_repair
 OPENROAD ?= openroad
 PYTHON ?= python3

@@ -24,9 +24,13 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
 
+# The platform's view draws its supply stripes 24 nm from 78 of its signal pins, so no
+# wire reaches those pins cleanly; the layout uses a view with the stripes clipped to the
+# macro's own M4 obstruction, as the profile macro's view has them.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
+lef = "$layout/views/fakeregfile_128x64.lef"
 
 [[inserted]]
 hold = { scan_en = 0 }
