@@ -6,7 +6,7 @@ area and pin counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards. Each
 finding below has a failing case, its severity, the fix (or the reason for
 none) and the test or run that covers it. A second reading of the plan added
-R17 to R19. Test names are the testbench's runs (``+test=NAME``); run names
+R17 to R19, and the first layout added R20. Test names are the testbench's runs (``+test=NAME``); run names
 are the records in ``runs/``.
 
 .. list-table::
@@ -151,3 +151,12 @@ are the records in ``runs/``.
        and empties the banks at its S4 edge.
      - ``sideband`` run: disable right after a deferring header, sequence
        jump, re-enable.
+   * - R20
+     - With the profile macros on the north edge, the header bus crosses
+       them on M6 alone and meets the bank row's M1 to M4 blockage in a
+       19 um gap at x 90 um: global routing overflows by about 1,000
+       tracks there.
+     - high
+     - Both macro rows on the south edge, the bit bands above both rows,
+       metadata and header pins below the bands.
+     - Runs r02 and r03: global-route overflow from 1,601 to 2 tracks.

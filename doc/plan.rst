@@ -331,40 +331,55 @@ Regions
      - 0 to 14
      - S1 at the west pins and the S2 station
    * - Profile macros
-     - 14 to 90, north edge
+     - 14 to 90, south edge
      - The ``fakeram7_64x256`` pair, the west one mirrored (MY) so that both
-       pin edges face the channel between them, top edges flush with the core
+       pin edges face the channel between them, bottom edges flush with the
+       core
+   * - Container bus register
+     - 90 to 106, above the macros
+     - The S3 container bus register and the inverters that drive the bus,
+       held by a fence at the west end of the slot columns
    * - Slot columns
      - 92 to 296
-     - 16 columns about 12.8 um wide, slot b in column b from west to east,
-       above the bank row
+     - 16 columns about 12.8 um wide, slot b in column b from west to east;
+       each slot multiplexer is held in a 3.5 um strip of its column and
+       each bank's logic in a 5.5 um strip over its pin channel
    * - Side-band banks
      - 92 to 296, south edge
      - 8 facing pairs, bank 2i mirrored (pins east) and bank 2i+1 not (pins
-       west), a 9 um channel between a pair, bottom edges flush with the core
+       west), a 9 um channel between a pair, bottom edges flush with the core,
+       each pair under slot columns 2i and 2i+1
    * - East column
      - 296 to 311
      - S6 and the east pins
 
-The profile pair ends 2 um west of the bank row. When the two macro rows
-overlapped in x, M2 and M4 had only a 21 um gap there for the whole header
-bus (run r02). Macros keep R0 or MY, so their M4 pins stay on the grid, and
-have a 1.08 um halo. The channels in front of pin edges carry soft placement
-blockages, kept for the hold buffers of the macro inputs.
+Both macro rows stand on the south edge (run r03). With the profile pair on
+the north edge, as first planned, the header bus had only M6 over the macros
+and then met the bank row's M1 to M4 blockage in a 19 um gap at x 90 um, where
+global routing overflowed by about 1,000 tracks. With both rows on the south
+edge the bit bands run above both rows for the whole width.
+
+The fences in this placer keep every other cell out, so they are narrow
+strips: a fence of whole columns pushed the rest of the logic into a fifth of
+the core. The gaps between strips take the merge logic and the repeaters.
+Macros keep R0 or MY, so their M4 pins stay on the grid, and have a 1.08 um
+halo. The channels in front of pin edges carry soft placement blockages, kept
+for the hold buffers of the macro inputs.
 
 Pins
 ~~~~
 
 Pin order follows the bits. On the west edge the 32 bits numbered j
 (``hv_data[32k+j]``, k = 0 to 31) stand together as band j, band j above band
-j−1, in the 66 um above the bank row; ``hv_meta`` and ``hv_valid`` stand at
-the north end next to the profile macros. On the east edge the 16 bits
-numbered j of the slots (``flit_data[32s+j]``) stand in band j, at the height
-of west band j. The slot headers, the flit header and ``flit_valid`` stand in
-the north part of the east edge. West and east pins are on M4 and M6. The AXI
-pins, ``cfg_clk`` and ``cfg_rst_n`` are in the middle of the north edge; ``clk``,
-``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` in the middle of the south
-edge, on M3 and M5.
+j−1, in the 52.5 um above the taller macro row (y 49 to 101.5 um, about 1.64
+um a band); ``hv_meta`` and ``hv_valid`` stand just below the bands, next to
+the profile macros. On the east edge the 16 bits numbered j of the slots
+(``flit_data[32s+j]``) stand in band j, at the height of west band j. The slot
+headers, the flit header and ``flit_valid`` stand below the bands on the east
+edge, so their wires keep out of the band rows. West and east pins are on M4
+and M6. The AXI pins, ``cfg_clk`` and ``cfg_rst_n`` are in the middle of the
+north edge; ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` in
+the middle of the south edge, on M3 and M5.
 
 With this order the 32 inputs of every slot multiplexer for bit j come from
 one band, and the long wiring is the container bus along the bands, the
@@ -378,15 +393,16 @@ M4 and M6, north-south wiring on M3 and M5. Every third M7 track, counted
 from the die's west edge, is left empty for the die's own crossing buses,
 marked by a full-height routing blockage on each. M8 and M9 carry power only.
 
-Above the bank row there are 65.8 um of core height: 1,370 M4 tracks and
-1,027 M6 tracks (pitches 48 and 64 nm). The horizontal demand peaks at the
-east end of the slot columns, where the container bus (1,024 wires) and the
-slot outputs of the columns to the west (512 data wires and about 100 for
-live bits and indices) meet: about 1,640 long wires, 68% of those tracks
-before local wiring. The crossbar's long nets are buses, so they are counted
-directly; the review of Rent's rule and net-length distribution models
-(Section IV) served only for the rest of the logic, whose nets are short
-next to these.
+Above the taller macro row there are 52.5 um of core height: 1,094 M4 tracks
+and 820 M6 tracks (pitches 48 and 64 nm), and above the bank row alone 65.8
+um. The horizontal demand peaks at the east end of the slot columns, where the
+container bus (1,024 wires) and the slot outputs of the columns to the west
+(512 data wires and about 100 for live bits and indices) meet: about 1,640
+long wires. The crossbar's long nets are buses, so they are counted directly;
+the review of Rent's rule and net-length distribution models (Section IV)
+served only for the rest of the logic, whose nets are short next to these.
+Global routing reserves 25% of M1 to M3 and 10% of M4 to M7, since M4 and M6
+carry straight bus wires in the slot region.
 
 Power grid
 ~~~~~~~~~~
@@ -401,10 +417,33 @@ Clock trees
 ~~~~~~~~~~~
 
 ``clk`` enters at the middle of the south edge and ``cfg_clk`` at the north
-edge beside the AXI pins. The ``clk`` tree is bounded in skew, and the 18
-macros are clocked a little ahead of the registers, so that their 50 ps input
-hold is covered without costing their read paths. The ``cfg_clk`` tree is
-balanced against ``clk`` at the registers that cross between them.
+edge beside the AXI pins. The register tree of ``clk`` is built with LVT
+buffers and a skew bound of 30 ps, its wires modelled on M5. The 34 clock pins
+of the 18 macros have a tree of their own from a buffer on the ``clk`` port,
+with a chain in front of it that sets their mean arrival ahead of the
+registers', to cover the macros' 50 ps input hold without costing their read
+paths. A second chain delays ``cfg_clk`` to the arrival of the ``clk``
+registers it exchanges data with. Both chains are set on estimated wires after
+the tree and again on extracted wires after routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins (run r03)
+     - Slow min/mean/max (ps)
+     - Fast min/mean/max (ps)
+   * - ``clk`` registers
+     - 250.9 / 263.5 / 282.2
+     - 122.0 / 132.2 / 146.4
+   * - ``clk`` macros
+     - 204.3 / 206.6 / 213.4
+     - 104.3 / 106.5 / 110.6
+   * - ``clk`` registers that cross to ``cfg_clk``
+     - 253.6 / 264.4 / 273.2
+     - 125.3 / 133.4 / 137.3
+   * - ``cfg_clk`` registers that cross to ``clk``
+     - 261.6 / 263.5 / 266.7
+     - 132.4 / 134.4 / 135.9
 
 Budgets
 -------
