@@ -35,3 +35,21 @@ otherwise; area is standard-cell area.
      - 1,601
      - n/a
      - 7,138
+   * - `r03 <r03_layout_to_gds.rst>`_
+     - ecf111d
+     - GDS (flow's own timing)
+     - +2.0
+     - 0
+     - +7.2
+     - 2 (5_groute), 3 (7_groute)
+     - 0 (router)
+     - 8,145.8
+   * - `r04 <r04_first_signoff.rst>`_
+     - 0192355+
+     - sign-off
+     - +14.5
+     - 0
+     - −1.1
+     - n/a
+     - 51 (routing), GDS merge faulty
+     - 8,244.1
