@@ -53,3 +53,12 @@ otherwise; area is standard-cell area.
      - n/a
      - 51 (routing), GDS merge faulty
      - 8,244.1
+   * - `r05 <r05_make_signoff.rst>`_
+     - 32dfe44
+     - sign-off
+     - +12.0
+     - 0
+     - +6.4
+     - 3 (7_groute)
+     - 0 (routing); GDS merge faulty
+     - 8,145.8
