@@ -315,8 +315,8 @@ tracks.
    * - Aspect ratio
      - 3.001
 
-The layout scripts compute the outline from the netlist until RTL freeze,
-when it is fixed in the layout settings.
+The layout scripts computed the outline from the netlist until RTL freeze,
+when it was fixed in the layout settings (see `RTL freeze`_).
 
 Regions
 ~~~~~~~
@@ -478,3 +478,16 @@ derate leaves about 920 ps for each stage.
 The first placement (run r02) met these with +34 ps; its worst paths are
 logic-bound (the counters' 32-bit increment and the bank occupancy count), not
 the long buses.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7310cc0, the last commit that changed ``rtl/``.
+The first full pass (runs r03 to r05) called for no RTL change: its misses
+are in the layout (the drop at the bank macros, the GDS merge and one port
+buffer), and the one logic-bound path, the 32-bit ripple increment of the
+event counters, meets timing after repair. The outline was fixed from the
+synthesis at R = 32 at 311.148 x 103.680 um, 46.01% starting utilization
+(6,419.7 um2 of cells with scan flops and 7,606.5 um2 of macros over a core
+of 30,486 um2). From here on, an RTL change needs a reason from a report, a
+review finding or a failing test, and is recorded with it.
