@@ -41,7 +41,7 @@ set core_utilization 0.46
 set core_aspect 3.0
 set core_margin 2.16
 # Outline fixed at RTL freeze, {die_width die_height} in um; empty while it is computed.
-set frozen_die {}
+set frozen_die {311.148 103.680}
 
 # Floorplan: scan flops
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
@@ -91,16 +91,24 @@ set reserved_track_step 3
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_pitch 5.4
-set macro_strap_pitch 1.536
-set m8_strap_width 1.0
-set m8_strap_pitch 10.8
+# Each bank macro draws about 7.5 mW through its own M5 straps, from the bottom of the
+# macro up to the first M8 strap of its net. Straps of 0.12 um every 1.536 um dropped 8 mV
+# there, so the macro straps are wider and twice as dense.
+set macro_strap_width 0.216
+set macro_strap_pitch 0.768
+# M8 carries no signals, so its straps are as wide as those on M9, which spreads the
+# current of the bank row sideways to the feed points.
+set m8_strap_width 1.6
+set m8_strap_pitch 10.0
+set m8_strap_offset 3.5
 set m9_strap_width 1.6
-# The M9 pitch divides the feed point pitch, so feed points fall on straps 30 um apart.
+# The M8 and M9 pitches divide the feed point pitch, so every feed point falls on a
+# crossing of an M8 and an M9 strap of its net, 30 um from the next.
 set m9_strap_pitch 7.5
 # Cut pitches hold pdngen's stacked vias to the spacing that the V6 and V8 rules want.
 set via67_cut_pitch {0.34 0.08}
 set via89_cut_pitch {0.114 0.114}
-set via58_rows 6
+set via58_rows 4
 set source_pitch 30.0
 
 # Placement
@@ -120,6 +128,8 @@ set macro_clock_advance 30
 set macro_clock_root_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_max_skew 20
 set balance_buffer BUFx4_ASAP7_75t_L
+set balance_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Timing repair, in ps
 set setup_margin 0
