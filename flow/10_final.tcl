@@ -20,8 +20,7 @@ if {[worst_slack -min] < $hold_margin} {
 join_fences
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc $drc_report -verbose 1
-set violations [detailed_route_num_drvs]
+set violations [route_changes $drc_report]
 puts "Detailed route left $violations violations after the repairs"
 if {$violations > 0} {
   error "$violations routing violations are left, see $drc_report"

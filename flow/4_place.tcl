@@ -29,6 +29,26 @@ buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# Keep the port buffers through the later repairs
+# Setup repair takes out buffers that cost time, and took the one on hv_valid, whose path
+# gates the S1 clock. Sign-off wants a buffer at every port, so the buffers on port nets
+# are kept as they are.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend port_buffers [string map {\\ ""} [$inst getName]]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "Kept [llength $port_buffers] port buffers from later repairs"
+
 # Legalize
 detailed_placement
 check_placement

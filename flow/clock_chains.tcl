@@ -102,11 +102,14 @@ proc chain_of {block name} {
 
 # Set the mean arrival at a subtree's pins by buffers added to or taken from its chain
 # The number of buffers comes from the delay of the chain's first buffer, so that one pass
-# serves on placed and on routed wires alike.
-proc set_chain_arrival {block name pins aim property} {
+# serves on placed and on routed wires alike. Aims are given as {property arrival ...}; the
+# first sets the number of buffers, and all of them judge the trim below.
+proc set_chain_arrival {block name pins aims} {
   global balance_buffer
+  lassign $aims property aim
   set chain [chain_of $block $name]
   set first [lindex $chain 0]
+  replace_cell [get_cells [string map {\\ ""} [$first getName]]] $balance_buffer
   set step [expr {[get_property [pin_of [signal_iterm $first output]] $property]
     - [get_property [pin_of [signal_iterm $first input]] $property]}]
   set before [mean_arrival $pins $property]
@@ -135,17 +138,48 @@ proc set_chain_arrival {block name pins aim property} {
   }
   puts [format "Chain %s: %+d buffers of %.1f ps for %.1f ps, from %.1f ps" $name $count $step \
     [expr {$aim - $before}] $before]
+  trim_chain $block $name $pins $aims
+}
+
+# Trim the rest of a chain's error by the cell of its first buffer
+# A whole buffer is a step of 13 to 21 ps. The first buffer's cell, a buffer or a delay
+# cell, moves the arrival by a few ps, and the one that leaves the smallest error over
+# all aims is kept. The platform keeps its delay cells out of repairs, so they are placed
+# here by hand.
+proc trim_chain {block name pins aims} {
+  global balance_trim_cells
+  set first [lindex [chain_of $block $name] 0]
+  set cell [get_cells [string map {\\ ""} [$first getName]]]
+  set best_master [[$first getMaster] getName]
+  set best_error Inf
+  foreach master [lsort -unique [concat [list $best_master] $balance_trim_cells]] {
+    replace_cell $cell $master
+    set error 0.0
+    foreach {property aim} $aims {
+      set error [expr {max($error, abs([mean_arrival $pins $property] - $aim))}]
+    }
+    if {$error < $best_error} {
+      set best_error $error
+      set best_master $master
+    }
+  }
+  replace_cell $cell $best_master
+  puts [format "Chain %s: first buffer %s, %.1f ps from its aims" $name $best_master $best_error]
 }
 
 # Set the macros ahead of the registers and cfg_clk level with clk where they cross
-# Arrivals are early ones of the fast corner, where hold binds.
+# The macros' aim is an early arrival at the fast corner, where their hold binds. The
+# crossing registers are levelled at both corners.
 proc set_clock_chains {block} {
   global macro_clock_advance
-  set property arrival_min_rise
-  set aim [expr {[mean_arrival [register_clock_pins clk] $property] - $macro_clock_advance}]
-  set_chain_arrival $block clk_macro [macro_clock_pins $block clk] $aim $property
-  set aim [mean_arrival [crossing_clock_pins clk cfg_clk] $property]
-  set_chain_arrival $block cfg_clk [crossing_clock_pins cfg_clk clk] $aim $property
+  set aim [expr {[mean_arrival [register_clock_pins clk] arrival_min_rise] - $macro_clock_advance}]
+  set_chain_arrival $block clk_macro [macro_clock_pins $block clk] [list arrival_min_rise $aim]
+  set partners [crossing_clock_pins clk cfg_clk]
+  set aims {}
+  foreach property {arrival_min_rise arrival_max_rise} {
+    lappend aims $property [mean_arrival $partners $property]
+  }
+  set_chain_arrival $block cfg_clk [crossing_clock_pins cfg_clk clk] $aims
 }
 
 # Report the clock arrivals at the registers, the macros and the crossing registers

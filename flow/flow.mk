@@ -90,14 +90,19 @@ $(FLOW_DIR)/reports/final.rpt: $(FLOW_DIR)/final.odb flow/report.tcl flow/clock_
 	@test -s $@
 
 # GDS merge of the final layout with the cell libraries
-# The macros have no GDS, so their cells stay empty.
+# The merge reads every cell's LEF for its size and origin. The macros have no GDS, so
+# their cells stay empty.
 GDS_LIBRARIES := $(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS := $(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(FLOW_PLATFORM)/lef/fakeram7_64x256.lef $(FLOW_VIEWS)
 GDS_EMPTY_CELLS := fake.*
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/gds_merge.py $(FLOW_PLATFORM)/KLayout/asap7.lyt $(GDS_LIBRARIES)
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/gds_merge.py $(FLOW_PLATFORM)/KLayout/asap7.lyt $(GDS_LIBRARIES) \
+    $(GDS_LEFS)
 	$(PYTHON) scripts/gds_merge.py --def $< --tech $(FLOW_PLATFORM)/KLayout/asap7.lyt \
-	    --tech-lef $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(addprefix --gds ,$(GDS_LIBRARIES)) \
-	    --allow-empty '$(GDS_EMPTY_CELLS)' --out $@.new 2>&1 | tee $(FLOW_DIR)/logs/gds_merge.log
+	    --tech-lef $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(GDS_LEFS)) \
+	    $(addprefix --gds ,$(GDS_LIBRARIES)) --allow-empty '$(GDS_EMPTY_CELLS)' --out $@.new \
+	    2>&1 | tee $(FLOW_DIR)/logs/gds_merge.log
 	@mv $@.new $@
 
 .PHONY: floorplan pdn place groute cts route-global route repair final gds layout
@@ -144,3 +149,24 @@ check-floorplan: $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/4_place.def $(FLOW_VIEW
 
 check-floorplan-negative: $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/4_place.def $(FLOW_VIEWS)
 	$(CHECK_ENV) OPENROAD=$(OPENROAD) CHECK_WORK=$(FLOW_DIR)/negative scripts/check_floorplan_negative.sh
+
+# Routed design check: signal layers and the M7 reservation, besides the floorplan checks
+.PHONY: check-routed check-routed-negative
+check-routed: $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/4_place.def $(FLOW_DIR)/final.def $(FLOW_VIEWS)
+	$(CHECK_ENV) CHECK_ROUTED_DEF=$(FLOW_DIR)/final.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+check-routed-negative: $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/4_place.def $(FLOW_DIR)/final.def $(FLOW_VIEWS)
+	$(CHECK_ENV) CHECK_ROUTED_DEF=$(FLOW_DIR)/final.def OPENROAD=$(OPENROAD) CHECK_WORK=$(FLOW_DIR)/negative_routed \
+	    scripts/check_floorplan_negative.sh
+
+# Clock tree check on the final layout, extracted at both corners
+CLOCKS_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_DIR) CHECK_CLOCKS_SDC=$(FLOW_SDC) \
+    CHECK_CLOCKS_THREADS=$(FLOW_THREADS)
+.PHONY: check-clocks check-clocks-negative
+check-clocks: $(FLOW_DIR)/final.odb scripts/check_clocks.tcl
+	@mkdir -p $(FLOW_DIR)/logs
+	$(CLOCKS_ENV) CHECK_CLOCKS_DB=$< CHECK_CLOCKS_WORK=$(FLOW_DIR)/clocks $(PNR) -exit scripts/check_clocks.tcl \
+	    2>&1 | tee $(FLOW_DIR)/logs/check_clocks.log
+
+check-clocks-negative: $(FLOW_DIR)/final.odb scripts/check_clocks.tcl scripts/damage_clocks.tcl
+	$(CLOCKS_ENV) PNR=$(PNR) scripts/check_clocks_negative.sh $< $(FLOW_DIR)/negative_clocks

@@ -62,6 +62,22 @@ proc time_on_wires {args} {
   {*}$args
 }
 
+# Route the nets that repairs changed, and return the violations left
+# A call that runs out of iterations goes on from its own wires in the next call, which
+# closed the last few markers between two crowded nets of a bank strip.
+proc route_changes {drc_report} {
+  set attempts 3
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    detailed_route -output_drc $drc_report -verbose 1
+    set violations [detailed_route_num_drvs]
+    puts "Detailed route call $attempt of $attempts left $violations violations"
+    if {$violations == 0} {
+      break
+    }
+  }
+  return $violations
+}
+
 # Move repair and clock buffers into the fence of the cells they drive
 # A buffer or inverter outside every fence whose loads all lie in one fence joins it, so
 # that the legalizer puts it beside them instead of into the gaps between the fences.
