@@ -542,6 +542,126 @@ foreach port $chain_ports {
 check [expr {[llength $chain_errors] == 0 && $chained == $scan_flops}] \
   "[llength $chain_ports] scan chains hold $chained of $scan_flops scan flops, longest $longest, one clock each[summary $chain_errors]"
 
+# Routed design: signal layers and the M7 reservation
+# Runs when a routed DEF is given. The wires of every signal net must stay on the signal
+# layers, and no wire, via or supply shape may come within a spacing of a reserved track.
+if {[info exists ::env(CHECK_ROUTED_DEF)]} {
+  odb::dbChip_destroy [[ord::get_db] getChip]
+  puts "Reading $::env(CHECK_ROUTED_DEF)"
+  read_def $::env(CHECK_ROUTED_DEF)
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set reserved [$tech findLayer $reserved_layer]
+  set reserved_grid [$block findTrackGrid $reserved]
+  set first [lindex [$reserved_grid getGridX] 0]
+  set period [expr {$reserved_track_step * [$reserved getPitchX]}]
+
+  # Count the spans that meet a reserved track or its spacing
+  proc reserved_hits {x0 x1} {
+    global first period half_width clearance
+    set nearest [expr {$first + round(double(($x0 + $x1) / 2 - $first) / $period) * $period}]
+    set hits 0
+    foreach track [list [expr {$nearest - $period}] $nearest [expr {$nearest + $period}]] {
+      if {$x0 < $track + $half_width + $clearance && $x1 > $track - $half_width - $clearance} {
+        incr hits
+      }
+    }
+    return $hits
+  }
+
+  # Routing layers from M1 up to the top signal layer
+  regexp {^M([0-9])-M([0-9])$} $signal_layers -> lowest highest
+  set allowed [dict create]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [regexp {^M([0-9])$} [$layer getName] -> level]
+        && $level >= $lowest && $level <= $highest} {
+      dict set allowed [$layer getName] 1
+    }
+  }
+
+  # Walk every signal wire
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set signal_shapes 0
+  set off_layer [dict create]
+  set on_reserved {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+      continue
+    }
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        incr signal_shapes
+        set spans {}
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set origin [$path_shape cget -point]
+          foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+            if {![dict exists $allowed [$layer getName]]} {
+              dict set off_layer [$net getName] [$via getName]
+            }
+          }
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq $reserved} {
+              lappend spans [list [expr {[$origin getX] + [$box xMin]}] [expr {[$origin getX] + [$box xMax]}]]
+            }
+          }
+        } else {
+          set layer [$shape getTechLayer]
+          if {![dict exists $allowed [$layer getName]]} {
+            dict set off_layer [$net getName] [$layer getName]
+          }
+          if {$layer eq $reserved} {
+            lappend spans [list [$shape xMin] [$shape xMax]]
+          }
+        }
+        foreach span $spans {
+          if {[reserved_hits {*}$span] > 0} {
+            lappend on_reserved "[$net getName] at x [um [lindex $span 0]]"
+          }
+        }
+      }
+    }
+  }
+  check [expr {$signal_shapes > 0}] "routed design has $signal_shapes signal wire and via shapes"
+  check [expr {[dict size $off_layer] == 0}] \
+    "signal nets routed on $signal_layers only[summary [lmap {name layer} $off_layer {format "%s on %s" $name $layer}]]"
+  check [expr {[llength $on_reserved] == 0}] \
+    "no signal wire or via on or beside a reserved $reserved_layer track[summary $on_reserved]"
+
+  # Supply shapes after routing and fill
+  set supply_hits 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} {
+          set via [$wire getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$wire getTechVia]
+          }
+          set centre [expr {([$wire xMin] + [$wire xMax]) / 2}]
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq $reserved} {
+              incr supply_hits [reserved_hits [expr {$centre + [$box xMin]}] [expr {$centre + [$box xMax]}]]
+            }
+          }
+        } elseif {[$wire getTechLayer] eq $reserved} {
+          incr supply_hits [reserved_hits [$wire xMin] [$wire xMax]]
+        }
+      }
+    }
+  }
+  check [expr {$supply_hits == 0}] \
+    "no supply shape on or beside a reserved $reserved_layer track after routing ($supply_hits found)"
+}
+
 # Verdict
 if {$failures > 0} {
   puts "check_floorplan: $failures checks failed"

@@ -6,18 +6,24 @@ set -euo pipefail
 work=${CHECK_WORK:?set CHECK_WORK to a scratch folder}
 floorplan=${CHECK_FLOORPLAN_DEF:?}
 placed=${CHECK_PLACED_DEF:?}
+routed=${CHECK_ROUTED_DEF:-}
 openroad=${OPENROAD:-openroad}
 settings=flow/settings.tcl
 failures=0
 mkdir -p "$work"
 
 # Run the check on one set of inputs and compare with the expected verdict
+# A routed DEF, where given, is checked too.
 run_check() {
-  local name=$1 floorplan_def=$2 placed_def=$3 settings_file=$4 expected=$5
+  local name=$1 floorplan_def=$2 placed_def=$3 settings_file=$4 expected=$5 routed_def=${6:-$routed}
   local log=$work/$name.log
+  local routed_env=()
+  if [[ -n $routed_def ]]; then
+    routed_env=(CHECK_ROUTED_DEF="$routed_def")
+  fi
   echo "Checking $name"
-  if CHECK_FLOORPLAN_DEF=$floorplan_def CHECK_PLACED_DEF=$placed_def CHECK_SETTINGS=$settings_file \
-      "$openroad" -no_init -exit scripts/check_floorplan.tcl > "$log" 2>&1; then
+  if env CHECK_FLOORPLAN_DEF="$floorplan_def" CHECK_PLACED_DEF="$placed_def" CHECK_SETTINGS="$settings_file" \
+      "${routed_env[@]}" "$openroad" -no_init -exit scripts/check_floorplan.tcl > "$log" 2>&1; then
     if [[ $expected == pass ]]; then
       echo "pass  $name: the check passes"
     else
@@ -74,6 +80,24 @@ run_check slvt "$floorplan" "$work/slvt.def" "$settings" "SLVT share"
 # Signal routing allowed on M8
 sed 's/^set signal_layers .*/set signal_layers M1-M8/' "$settings" > "$work/settings_m8.tcl"
 run_check layers_m8 "$floorplan" "$placed" "$work/settings_m8.tcl" "signal layers"
+
+# Routed design: a signal wire on the first reserved M7 track, and one on M8
+if [[ -n $routed ]]; then
+  track_x=$(sed -n 's/^TRACKS X \([0-9]*\) DO [0-9]* STEP [0-9]* LAYER M7 ;/\1/p' "$routed" | head -n 1)
+  if [[ -z $track_x ]]; then
+    echo "FAIL  no M7 track grid in $routed"
+    exit 1
+  fi
+  awk -v segment="      NEW M7 ( $track_x 20000 ) ( $track_x 30000 )" \
+    '/^NETS / { nets = 1 } nets && !done && /^ *NEW / { print segment; done = 1 } { print }' \
+    "$routed" > "$work/m7_signal.def"
+  run_check m7_signal "$floorplan" "$placed" "$settings" "no signal wire or via on or beside" "$work/m7_signal.def"
+
+  awk -v segment="      NEW M8 ( 20000 50000 ) ( 30000 50000 )" \
+    '/^NETS / { nets = 1 } nets && !done && /^ *NEW / { print segment; done = 1 } { print }' \
+    "$routed" > "$work/m8_signal.def"
+  run_check m8_signal "$floorplan" "$placed" "$settings" "signal nets routed on" "$work/m8_signal.def"
+fi
 
 if ((failures > 0)); then
   echo "check_floorplan_negative: $failures cases went wrong"
