@@ -175,11 +175,13 @@ ci:
 # Rebuilds the layout to GDS, runs the sign-off command, then the project's own checks on
 # the final layout; the verdict is the sign-off command's, and every own check must pass.
 SIGNOFF_FULL_JOBS ?= 6
+# SIGNOFF_ARGS=--record writes this run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-own
 signoff: layout
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) --out $(BUILD)/signoff/hv_slicer || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/hv_slicer || status=1; \
 	$(MAKE) signoff-own || status=1; \
 	exit $$status
 
