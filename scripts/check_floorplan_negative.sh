@@ -13,9 +13,9 @@ failures=0
 mkdir -p "$work"
 
 # Run the check on one set of inputs and compare with the expected verdict
-# A routed DEF, where given, is checked too.
+# A routed DEF is checked too where a case gives one.
 run_check() {
-  local name=$1 floorplan_def=$2 placed_def=$3 settings_file=$4 expected=$5 routed_def=${6:-$routed}
+  local name=$1 floorplan_def=$2 placed_def=$3 settings_file=$4 expected=$5 routed_def=${6:-}
   local log=$work/$name.log
   local routed_env=()
   if [[ -n $routed_def ]]; then
@@ -39,7 +39,7 @@ run_check() {
 }
 
 # Unchanged inputs must pass, or the faults below prove nothing
-run_check unchanged "$floorplan" "$placed" "$settings" pass
+run_check unchanged "$floorplan" "$placed" "$settings" pass "$routed"
 
 # Wider die
 sed 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/DIEAREA ( 0 0 ) ( \1 \1 ) ;/' "$floorplan" > "$work/square_die.def"
