@@ -6,8 +6,8 @@ area and pin counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards. Each
 finding below has a failing case, its severity, the fix (or the reason for
 none) and the test or run that covers it. A second reading of the plan added
-R17 to R19, and the first layout added R20. Test names are the testbench's runs (``+test=NAME``); run names
-are the records in ``runs/``.
+R17 to R19, and the first layout added R20. Test names are the testbench's
+runs (``+test=NAME``); run names are the records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -42,14 +42,15 @@ are the records in ``runs/``.
      - high
      - Requests cross as toggles acted on once; events are counted on
        ``clk`` and read as captured values; no logic counts clock phases.
-     - ``swap``, ``sideband`` and ``resets`` runs: requests in both phases,
-       exact drop counts every cycle.
+     - ``swap``, ``sideband``, ``core_reset`` and ``cfg_reset`` runs, the
+       ``_phase1`` runs in the other phase: requests in both phases, exact
+       drop counts every cycle.
    * - R4
      - A core reset made a never-written table active.
      - high
      - The table select and configuration state are reset by ``cfg_rst_n``
        only; ``rst_n`` clears traffic enable and sets STATUS bit 8.
-     - ``resets`` run: core reset after a swap keeps the active table.
+     - ``core_reset`` run: core reset after a swap keeps the active table.
    * - R5
      - An entry kept while traffic is off, or while its slot stays live,
        wraps past 65,536 packets and looks new.
@@ -140,8 +141,8 @@ are the records in ``runs/``.
      - high
      - The engine, its toggles and the table select are reset by
        ``cfg_rst_n`` only, so every accepted access completes once.
-     - ``resets`` run: core reset while a swap and a profile write wait for
-       their responses.
+     - ``core_reset`` and ``core_reset_phase1`` runs: core reset while a
+       swap and a profile write wait for their responses.
    * - R19
      - The flush on traffic disable misses headers still in the pipeline, so
        a deferred container written after the flush survives a sequence
