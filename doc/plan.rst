@@ -409,7 +409,10 @@ Power grid
 
 M1 and M2 follow-pin rails are tied to an M8 (horizontal) and M9 (vertical)
 mesh through M5 straps 5.38 um apart, phased so that no via pad lands on a
-reserved M7 track. Each macro has its own M5 straps. The mesh is fed through
+reserved M7 track. Each macro has its own M5 straps, 0.216 um wide and
+0.768 um apart. Every stack from M5 up to M8 has two rows of cuts, so that
+its M6 pad stays under the largest M6 width that the rules allow (0.64 um)
+and blocks few M6 tracks under the M8 straps. The mesh is fed through
 points on the M9 straps every 30 um in x and in y for each rail, which the
 integration notes state and sign-off's drop analysis uses.
 

@@ -108,7 +108,12 @@ set m9_strap_pitch 7.5
 # Cut pitches hold pdngen's stacked vias to the spacing that the V6 and V8 rules want.
 set via67_cut_pitch {0.34 0.08}
 set via89_cut_pitch {0.114 0.114}
-set via58_rows 4
+# Rows of cuts in each stack from M5 up to M8, in the core and the macro grids. Each row
+# widens the stack's M6 pad, which blocks M6 tracks under every M8 strap. With four rows
+# in the macro grids too, global routing after the tree overflowed by 27 tracks in the
+# gcell rows under the M8 straps, and by 10 with three; two rows left 3, and a drop of
+# 2.6% at the bank macros against the limit of 3%.
+set via58_rows 2
 set source_pitch 30.0
 
 # Placement
