@@ -62,3 +62,12 @@ otherwise; area is standard-cell area.
      - 3 (7_groute)
      - 0 (routing); GDS merge faulty
      - 8,145.8
+   * - `r06 <r06_signoff_pass.rst>`_
+     - 15e314e
+     - sign-off, PASS
+     - +54.2
+     - 0
+     - +7.1
+     - 3 (7_groute)
+     - 0 (routing and deck)
+     - 8,368.7
