@@ -486,9 +486,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 7310cc0, the last commit that changed ``rtl/``.
-The first full pass (runs r03 to r05) called for no RTL change: its misses
-are in the layout (the drop at the bank macros, the GDS merge and one port
-buffer), and the one logic-bound path, the 32-bit ripple increment of the
+The first full pass (runs r03 to r06) called for no RTL change: its misses
+were all in the layout (the drop at the bank macros, the GDS merge, one port
+buffer and the M6 pads of the macro grids' via stacks) and were mended there,
+and the one logic-bound path, the 32-bit ripple increment of the
 event counters, meets timing after repair. The outline was fixed from the
 synthesis at R = 32 at 311.148 x 103.680 um, 46.01% starting utilization
 (6,419.7 um2 of cells with scan flops and 7,606.5 um2 of macros over a core
