@@ -31,8 +31,9 @@ run_check() {
 # The unchanged layout must pass, or the faults below prove nothing
 run_check unchanged "$routed" pass
 
-# Macros hung on the clk port ahead of their tree, and cfg_clk without its delay chain
-for damage in macro_bypass:"clk macros" chain_removed:"cfg_clk registers"; do
+# The register tree made slower, which takes the macros too far ahead, and the cfg_clk
+# chain made slower, which takes cfg_clk off its clk partners
+for damage in registers_late:"clk macros" cfg_chain_slow:"cfg_clk registers"; do
     kind=${damage%%:*}
     expected=${damage#*:}
     DAMAGE_INPUT=$routed DAMAGE_OUTPUT=$work/$kind.odb DAMAGE_KIND=$kind \

@@ -1,66 +1,64 @@
 # Damage a routed design for the clock check's negative test
+# Each damage swaps clock buffers to the same cells in RVT, which have the same outline
+# and pins as the LVT ones, so the wiring stays whole and the layout can be extracted;
+# only the buffers' delays change.
 
 read_db $::env(DAMAGE_INPUT)
+set db [ord::get_db]
 set block [ord::get_db_block]
 set damage $::env(DAMAGE_KIND)
 
-# Find the chain buffers and the port net of a clock
-proc chain_buffers {block name} {
-  set found {}
-  foreach inst [$block getInsts] {
-    if {[string match ${name}_delay* [$inst getName]]} {
-      lappend found $inst
+# Swap the given instances from LVT to RVT
+proc slow_down {db instances what} {
+  set swapped 0
+  foreach inst $instances {
+    set name [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_L $name]} {
+      continue
     }
+    set slower [$db findMaster [regsub {_L$} $name _R]]
+    if {$slower eq "NULL"} {
+      error "no RVT twin of $name"
+    }
+    $inst swapMaster $slower
+    incr swapped
   }
-  if {[llength $found] == 0} {
-    error "no ${name}_delay buffers to damage"
+  if {$swapped == 0} {
+    error "no LVT $what to damage"
   }
-  return $found
-}
-
-proc port_net {block port} {
-  return [[$block findBTerm $port] getNet]
+  puts "Swapped $swapped $what to RVT"
 }
 
 switch $damage {
-  macro_bypass {
-    # Hang every macro clock pin straight on the clk port, ahead of its tree
-    set moved 0
+  registers_late {
+    # Every clock tree buffer but those of the macros' own tree, so that the registers'
+    # clock arrives late and the macros' advance over them grows
+    set buffers {}
     foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock]} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [string match *clk_macro* [$net getName]]} {
-          $iterm disconnect
-          $iterm connect [port_net $block clk]
-          incr moved
+      if {[string match clkbuf_* [$inst getName]]} {
+        set out_net NULL
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set out_net [$iterm getNet]
+          }
+        }
+        if {$out_net ne "NULL" && ![string match *clk_macro* [$out_net getName]]} {
+          lappend buffers $inst
         }
       }
     }
-    puts "Moved $moved macro clock pins onto the clk port"
+    slow_down $db $buffers "register clock tree buffers"
   }
-  chain_removed {
-    # Take the delay chain of cfg_clk out, so its tree starts at the port
-    set chain [chain_buffers $block cfg_clk]
-    foreach inst $chain {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set output_net [$iterm getNet]
-        }
-      }
-      foreach load [$output_net getITerms] {
-        if {[$load getInst] ne $inst} {
-          $load disconnect
-          $load connect [port_net $block cfg_clk]
-        }
+  cfg_chain_slow {
+    # The delay chain in front of the cfg_clk tree, so cfg_clk arrives late at the
+    # registers that cross to and from clk
+    set chain {}
+    foreach inst [$block getInsts] {
+      if {[string match cfg_clk_delay* [$inst getName]]} {
+        lappend chain $inst
       }
     }
-    foreach inst $chain {
-      odb::dbInst_destroy $inst
-    }
-    puts "Removed [llength $chain] buffers of the cfg_clk chain"
+    slow_down $db $chain "cfg_clk chain buffers"
   }
   default {
     error "unknown damage $damage"
