@@ -59,6 +59,13 @@ Sign-off
             cell_area_um2=8368.73 wire_length_um=795551
    SIGNOFF PASS hv_slicer: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
+Since the deck runs on a sample of windows, three further draws were run on
+the same layout with ``signoff run signoff/hv_slicer.toml --only drc --seed N``
+for N = 2, 3 and 4, each with its own output folder. Each passed:
+``PASS  drc  3 of 3 items passed``, with 38,677, 40,326 and 40,219 markers in
+the 15 rules that stock blocks break too. The draws may overlap, so the
+four draws of the record cover at most 284 of the 352 windows.
+
 ``runs/signoff.csv`` holds the 17 figures that this run recorded. Worst slack
 by mode and corner (ns):
 

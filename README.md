@@ -14,24 +14,43 @@ macros, built once and placed sixteen times on the die.
 
 ## Targets and results
 
-Figures come from run r05 (`make signoff` on a clean checkout of commit
-32dfe44); the run records are in [runs/](runs/runs.rst). The design is **not
-signed off**: sign-off's verdict is FAIL on the items listed under "Open".
+Figures come from run r06 (`make signoff` on a clean checkout of commit
+15e314e); the run records are in [runs/](runs/runs.rst). The design is
+**signed off**: the sign-off command's verdict on that run is
+`SIGNOFF PASS hv_slicer: 29 passed; not applicable: frozen, antenna, levels,
+faults, record`, and every own check on the final layout passed.
 
 | Target (specification) | Result | Source |
 |---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +12.0 ps worst setup slack, every mode and corner | r05, sign-off `slack` |
-| Hold at FF, 10 ps uncertainty | +6.4 ps worst hold slack | r05, sign-off `slack` |
-| Cut latency exactly 6 cycles for every live container | 6 minimum, 6 maximum over all 12 testbench runs | r05, sign-off `bench` |
-| 800 Gb/s per cut at one header vector per cycle | 800 Gb/s | r05, sign-off `bench` |
-| About 50,000 cells | 36,011 after synthesis at slot reach 32, 55,881 after layout (hold buffers included) | r01, r03 |
-| 3:1 outline at 46% starting utilization | 311.148 x 103.680 um, 46.01% | r02, own floorplan check |
-| SLVT at most 25% of cells | 0% (LVT and RVT only) | own floorplan check |
-| Every third M7 track left empty | blocked full height; no supply shape on them | own floorplan check |
-| Scan chains of at most 600 flops, full scan | 32 chains, at most 323 flops, shift simulated through all | r05, own scan shift |
-| Static IR drop at most 3% per rail | 4.46% on VDD, 5.48% on VSS (**miss**) | r05, sign-off `ir` |
-| Equivalence with the RTL | proved for the synthesized, placed and final netlists | r05, sign-off `equiv`, `rtl` |
-| DRC and LVS | not judged: the GDS merge misplaces cells (**miss**) | r05, sign-off `drc`, `lvs` |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +54.2 ps worst setup slack (func, SS) | r06, sign-off `slack` |
+| Hold at FF, 10 ps uncertainty | +7.1 ps worst hold slack (func and shift, FF) | r06, sign-off `slack` |
+| Cut latency exactly 6 cycles for every live container | 6 minimum, 6 maximum over all 12 testbench runs | r06, sign-off `bench` |
+| 800 Gb/s per cut at one header vector per cycle | 800 Gb/s | r06, sign-off `bench` |
+| About 50,000 cells | 35,993 after synthesis at slot reach 32, 57,383 after layout (hold buffers and the clock trees included) | r06, sign-off `size`, layout report |
+| 3:1 outline at 46% starting utilization | 311.148 x 103.680 um, 46.01% | r06, own floorplan check |
+| SLVT at most 25% of cells | 0% (LVT and RVT only) | r06, own floorplan check |
+| Every third M7 track left empty | blocked full height; no signal wire or supply shape on or beside a reserved track after routing | r06, own floorplan check on the routed layout |
+| Scan chains of at most 600 flops, full scan | 32 chains, at most 323 flops, shift simulated through all | r06, own scan shift |
+| Static IR drop at most 3% per rail | 2.58% on VDD, 2.19% on VSS | r06, sign-off `ir` |
+| Equivalence with the RTL | synthesized, placed and final netlists; see the limits below | r06, sign-off `equiv`, `rtl` |
+| DRC and LVS | 0 markers in the judged rules; 0 opens and shorts | r06, sign-off `drc`, `lvs` |
+
+Limits of these figures, as the sign-off command reports them:
+
+- `rtl`: 10,115 of 10,126 registers' next states are proved equal to the RTL;
+  11 compare points (the event counters' first-cycle flags such as
+  `u_counters.age_drop_first[1]`) rest on 64 random runs of 20,000 cycles
+  with no difference, which is not a proof. Both equivalence checks compare
+  with `scan_en` at 0 and leave `scan_out` out; the scan shift simulation
+  covers the chains.
+- `drc` runs the deck on a sample of 71 of the die's 352 windows; three
+  further draws (seeds 2 to 4, run r06) also passed, and together the four
+  cover at most 284 windows. Markers in 15 rules that the kit's own blocks
+  break too are not judged.
+- `lvs`: the kit has no LVS deck, so the GDS's metal and vias were traced to
+  the cells' pins and no device was extracted.
+- The two macros have no layout and typical-only timing views: timing
+  through them, their power (134 of 178 mW) and the IR drop are estimates.
 
 ## What is closed and what is open
 
@@ -40,26 +59,29 @@ Closed:
 - Specification ([doc/interface.rst](doc/interface.rst)), plan
   ([doc/plan.rst](doc/plan.rst)), review table
   ([doc/design_review.rst](doc/design_review.rst)), integration notes
-  ([doc/integration.rst](doc/integration.rst)) and the generated bus plan
-  ([doc/bus_plan.rst](doc/bus_plan.rst)).
+  ([doc/integration.rst](doc/integration.rst)) and the bus plan
+  ([doc/bus_plan.rst](doc/bus_plan.rst)), generated from run r06's routed
+  database.
 - Full-size RTL at slot reach 32, frozen at commit 7310cc0; reference model
-  and self-checking testbench. Sign-off's design, bench, coverage, mutants,
-  gatesim, equiv, rtl, structure and crossings checks pass.
+  and self-checking testbench.
 - The layout from synthesis to GDS, one script a stage with a checkpoint
   each: floorplan, power grid, scan swap and stitch, placement, clock trees,
-  routing, repair, fill and GDS merge. Sign-off's placement, macros, grid,
-  routing, slack, clocks, sdc, constrained and exceptions checks pass.
+  routing, repair, fill and GDS merge.
+- Sign-off: every check passes in both modes (run r06), and
+  [signoff/pending](signoff/pending) is empty.
+- The own checks in `make signoff`: floorplan and routed layers with the M7
+  reservation, both clock trees, the scan shift through every chain, the bus
+  plan, and the simulator and unit benches. The floorplan and routed-layout
+  check, the clock-tree check and the scan shift simulation are each seen to
+  fail on bad inputs by their `*-negative` targets.
 - CI (`make ci`, about 3 minutes): sign-off's lock, design, bench, coverage
   and mutants checks, the flow through global placement with its own checks,
   equivalence of the placed netlist, the early sign-off run, the scan shift
   simulation and the simulator and unit benches.
 
-Open (each in [signoff/pending](signoff/pending) with its figure):
+Open:
 
-- Static IR drop at the bank macros.
-- The GDS merge, and with it DRC and LVS.
-- A port buffer on `hv_valid`.
-- The sign-off record `runs/signoff.csv`.
+- Nothing that the sign-off command judges. The weaknesses below stand.
 
 ## Using it
 
