@@ -147,5 +147,14 @@ All passed, in this order after the sign-off command:
    SCAN SHIFT PASS (4 s)
    bus-plan: wrote doc/bus_plan.rst, 6 buses over 200.0 um, in 3.89 s
 
-The 17 simulator runs and the unit benches passed after it. The bus plan in
+The 17 simulator runs and the unit benches passed after it.
+
+On the same layout, ``make check-routed-negative``, ``make
+check-clocks-negative`` and ``make scan-shift-negative
+SCAN_NETLIST=build/flow/final.v`` each caught every fault they put in. The
+clock check's negative test first failed to reach the check, since its
+damaged layouts had wires on pins of other nets and extraction refused them
+(RCX-0577); commit ca8caa6 damages by swapping clock buffers to RVT instead,
+and the check then failed with the macros 125.8 ps ahead of the registers
+(limit 80) and with ``cfg_clk`` 44.4 ps off its ``clk`` partners (limit 10). The bus plan in
 ``doc/bus_plan.rst`` is the one this run generated.
