@@ -121,6 +121,7 @@ package hv_bench_pkg;
     bit old_value [$];
     bit new_value [$];
     bit seen_new [$];
+    int last_old [$];
     int windows;
     int switches_seen;
 
@@ -138,6 +139,7 @@ package hv_bench_pkg;
       old_value.push_back(from_value);
       new_value.push_back(to_value);
       seen_new.push_back(1'b0);
+      last_old.push_back(-1);
     endfunction
 
     // Close the open window at the response edge
@@ -161,6 +163,7 @@ package hv_bench_pkg;
       old_value.push_back(value);
       new_value.push_back(value);
       seen_new.push_back(1'b0);
+      last_old.push_back(-1);
     endfunction
 
     // 0 or 1 where the level at edge t is known, 2 inside a window
@@ -187,6 +190,27 @@ package hv_bench_pkg;
       if (seen_new[index]) begin
         why = $sformatf("went back to %0d at edge %0d after switching inside the window from edge %0d",
                         value, t, low[index]);
+        return 1'b0;
+      end
+      if (t > last_old[index]) last_old[index] = t;
+      return 1'b1;
+    endfunction
+
+    // Close the open window at last once the level it ended at is known, and judge what was seen in it
+    function bit settle(int last, bit value, output string why);
+      int n;
+      why = "";
+      n = high.size();
+      if (n == 0 || high[n - 1] != FOREVER) return 1'b1;
+      high[n - 1] = last;
+      new_value[n - 1] = value;
+      if (value == old_value[n - 1] && seen_new[n - 1]) begin
+        why = $sformatf("ended at %0d though it switched inside the window from edge %0d", value, low[n - 1]);
+        return 1'b0;
+      end
+      if (value != old_value[n - 1] && last_old[n - 1] > last) begin
+        why = $sformatf("ended at %0d but was still %0d at edge %0d, after the response at edge %0d", value,
+                        old_value[n - 1], last_old[n - 1], last);
         return 1'b0;
       end
       return 1'b1;
@@ -335,6 +359,10 @@ module hv_slicer_tb;
   transition_track enable_track;
   transition_track table_track;
 
+  // Enable write left undecided by a core reset, until CTRL is read
+  bit enable_unsettled;
+  int enable_settle_edge;
+
   // Reset levels by edge, and the reset plan
   bit edge_rst [];
   bit edge_cfg [];
@@ -482,6 +510,35 @@ module hv_slicer_tb;
     return 1'b0;
   endfunction
 
+  // No header is accepted from a core reset's first low edge through the second edge with rst_n
+  // high again: traffic enable is cleared, and a CTRL write taking effect by then cannot set it.
+  function automatic bit core_quiet(int t);
+    foreach (core_from[i]) if (t >= core_from[i] && t <= core_until[i] + 1) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Outcome of an enabling CTRL write whose effect lies somewhere in edges first to last; the
+  // latest core reset that the window meets decides. Whether the third edge with rst_n high
+  // again still belongs to the span that cannot enable is not fixed, so a window reaching it
+  // may end either way.
+  localparam int ENABLE_HELD = 0;
+  localparam int ENABLE_SETS = 1;
+  localparam int ENABLE_EITHER = 2;
+
+  function automatic int enable_outcome(int first, int last);
+    int outcome;
+    int latest;
+    outcome = ENABLE_SETS;
+    latest = -1;
+    foreach (core_from[i]) begin
+      if (core_from[i] <= last && first <= core_until[i] + 2 && core_from[i] > latest) begin
+        latest = core_from[i];
+        outcome = (last <= core_until[i] + 1) ? ENABLE_HELD : ENABLE_EITHER;
+      end
+    end
+    return outcome;
+  endfunction
+
   // Ready expectation at a cfg_clk edge: 0 held low, 1 high when idle, 2 free,
   // 3 held low with no response, as in the configuration reset
   function automatic int ready_rule(int e);
@@ -531,10 +588,20 @@ module hv_slicer_tb;
   function automatic void core_reset_starts(int r, int until_edge);
     add_marker(r, MARK_CORE);
     counters.core_reset(r, until_edge);
-    // A disable that meets the reset ends at 0 either way; an enable would be undecided.
-    if (enable_track.is_open() && model.enable == 1'b0) fail("bench: core reset inside a traffic enable window is not modelled");
     enable_track.force_to(r, 1'b0);
+    enable_unsettled = 1'b0;
     model.enable = 1'b0;
+
+    // A disable in flight ends at 0 either way. A write of 1 in flight starts from 0 now, and
+    // may still enable traffic once past the span in which it cannot.
+    foreach (wr_active[i]) begin
+      write_op op;
+      op = wr_active[i];
+      if (op.accepted && !op.b_seen && op.outcome.kind == REG_CTRL && op.outcome.ctrl_write && op.outcome.enable) begin
+        op.old_enable = 1'b0;
+        enable_track.open(until_edge + 2, 1'b0, 1'b1);
+      end
+    end
     hold_on = 1'b0;
     hold_blocked_until = until_edge;
   endfunction
@@ -544,6 +611,7 @@ module hv_slicer_tb;
     add_marker(c, MARK_FLUSH);
     enable_track.force_to(c, 1'b0);
     table_track.force_to(c, 1'b0);
+    enable_unsettled = 1'b0;
     model.enable = 1'b0;
     model.active = 1'b0;
 
@@ -802,7 +870,7 @@ module hv_slicer_tb;
         expect_valid = 0;
         enable_index = -1;
         if (ring_valid[ri] && edge_rst[t] && edge_cfg[t]) expect_valid = enable_track.value_at(t, enable_index);
-        if (killed(t)) expect_valid = 0;
+        if (killed(t) || core_quiet(t)) expect_valid = 0;
 
         if (judge_core) begin
           bit take;
@@ -899,6 +967,9 @@ module hv_slicer_tb;
     op.old_enable = model.enable;
     if (model.write_needs_unknown(op.addr, op.strb)) fail("bench: partial write to a profile word never written");
     op.outcome = model.write_outcome(op.addr, op.data, op.strb);
+    if (op.outcome.kind == REG_CTRL && op.outcome.ctrl_write && enable_unsettled) begin
+      fail("bench: CTRL written before traffic enable was read back after a core reset");
+    end
     if (op.outcome.kind == REG_CTRL && op.outcome.ctrl_write && op.outcome.enable != model.enable) begin
       enable_track.open(n + 1, model.enable, op.outcome.enable);
     end
@@ -921,9 +992,26 @@ module hv_slicer_tb;
       REG_PROFILE: if (o.resp == OKAY) model.apply_profile(!op.old_active, o.profile, o.word, o.stored);
       REG_CTRL: begin
         if (o.ctrl_write && o.enable != op.old_enable) begin
-          enable_track.close(n);
-          model.enable = o.enable;
-          if (!o.enable) add_marker(n, MARK_FLUSH);
+          if (!o.enable) begin
+            enable_track.close(n);
+            model.enable = 1'b0;
+            add_marker(n, MARK_FLUSH);
+          end else begin
+            case (enable_outcome(op.accept_edge + 1, n))
+              ENABLE_SETS: begin
+                enable_track.close(n);
+                model.enable = 1'b1;
+              end
+              ENABLE_HELD: begin
+                string why;
+                if (!enable_track.settle(n, 1'b0, why)) fail({"traffic enable ", why});
+              end
+              default: begin
+                enable_unsettled = 1'b1;
+                enable_settle_edge = n;
+              end
+            endcase
+          end
         end
       end
       REG_SWAP: begin
@@ -975,7 +1063,7 @@ module hv_slicer_tb;
       return;
     end
     care = o.care;
-    if (o.kind == REG_CTRL && core_reset_between(op.ar_edge, n)) care[0] = 1'b0;
+    if (o.kind == REG_CTRL && (core_reset_between(op.ar_edge, n) || enable_unsettled)) care[0] = 1'b0;
     if ($isunknown(data & care) || ((data ^ o.data) & care) != 0) begin
       fail($sformatf("read of %03h returned %08h, expected %08h (bits %08h compared)", op.addr, data, o.data, care));
     end else if (o.kind == REG_PROFILE && care == 0 && !$isunknown(data)) begin
@@ -984,6 +1072,11 @@ module hv_slicer_tb;
     end else if (o.kind == REG_STATUS && !care[8] && !episode_active && !$isunknown(data[8])) begin
       model.status_reset_seen = data[8];
       model.status_reset_maybe = 1'b0;
+    end else if (o.kind == REG_CTRL && enable_unsettled && !core_reset_between(op.ar_edge, n) && !$isunknown(data[0])) begin
+      string why;
+      if (!enable_track.settle(enable_settle_edge, data[0], why)) fail({"traffic enable ", why});
+      model.enable = data[0];
+      enable_unsettled = 1'b0;
     end
   endfunction
 
@@ -2357,6 +2450,8 @@ module hv_slicer_tb;
     counters = new(max_cycles + 64);
     enable_track = new(1'b0);
     table_track = new(1'b0);
+    enable_unsettled = 1'b0;
+    enable_settle_edge = 0;
     edge_rst = new[max_cycles + 64];
     edge_cfg = new[max_cycles + 64];
     foreach (edge_rst[i]) begin
