@@ -2138,6 +2138,50 @@ module hv_slicer_tb;
     read_reg(ADDR_STATUS, value, OKAY);
     clear_status();
 
+    // Enabling CTRL write swept across a core reset of minimum length: accepted before the
+    // reset, during it, and presented in the two clk cycles after rst_n rises
+    for (int offset = -6; offset <= 6; offset++) begin
+      int request;
+      int outcome;
+      string verdict;
+      stream_on('{11, 13}, '{1, 1}, 100);
+      request = cycle + 12;
+      if (!is_cfg_edge(request)) request++;
+      r = request + 2 - offset;
+      plan_core_reset(r, 4);
+      wop = post_write(ADDR_CTRL, 32'h1);
+      wop.not_before = request;
+      wop.expect_resp = OKAY;
+      wait_write(wop);
+      if (wop.start_edge != request) fail($sformatf("bench: CTRL write started at edge %0d, not %0d", wop.start_edge, request));
+      if (wop.abandoned || wop.resp != OKAY) fail("enabling CTRL write across a core reset did not complete");
+      wait_reset_done();
+
+      // Read back under traffic
+      outcome = enable_outcome(wop.accept_edge + 1, wop.b_edge);
+      read_reg(ADDR_CTRL, value, OKAY);
+      if (wop.b_edge < r) verdict = "enabled before the reset";
+      else if (outcome == ENABLE_HELD) verdict = "cannot enable";
+      else if (outcome == ENABLE_EITHER) verdict = "may enable";
+      else verdict = "enables";
+      $display("core reset at edge %0d, rst_n high from %0d: CTRL write of 1 accepted at %0d, answered at %0d, %s; reads %0d",
+               r, r + 4, wop.accept_edge, wop.b_edge, verdict, value[0]);
+      if ((wop.b_edge < r || outcome == ENABLE_HELD) && value[0] !== 1'b0) begin
+        fail("traffic enable reads 1 after a CTRL write that could not enable it");
+      end
+      wait_cycles(20);
+      check_reg(ADDR_COUNTER + 4 * HEADER_COUNT, OKAY);
+      clear_status();
+
+      // A later enable outside the reset
+      set_enable(1'b1);
+      wait_cycles(30);
+      stream_off();
+      wait_quiet();
+      set_enable(1'b0);
+      read_counters();
+    end
+
     // Work after the resets
     set_enable(1'b1);
     stream_on('{11, 12, 13}, '{1, 1, 1}, 90);
