@@ -555,8 +555,10 @@ Let edge r be the first ``clk`` edge at which ``rst_n`` is sampled low.
   An AXI access that was accepted before the reset completes exactly once,
   with its normal outcome, except that a counter read returns 0 when it is
   captured while the counters are held in reset, and a CTRL write that takes
-  effect during the reset, or in the two ``clk`` cycles after ``rst_n``
-  rises, cannot enable traffic.
+  effect at an edge at which ``rst_n`` is sampled low, or at the first edge
+  at which it is sampled high again, cannot enable traffic. No header is
+  accepted from edge r through the second edge at which ``rst_n`` is sampled
+  high again.
 * STATUS bit 8 is set.
 * The configuration slave accepts no new access from at most two
   ``cfg_clk`` edges after edge r until at most four ``cfg_clk`` cycles

@@ -517,10 +517,10 @@ module hv_slicer_tb;
     return 1'b0;
   endfunction
 
-  // Outcome of an enabling CTRL write whose effect lies somewhere in edges first to last; the
-  // latest core reset that the window meets decides. Whether the third edge with rst_n high
-  // again still belongs to the span that cannot enable is not fixed, so a window reaching it
-  // may end either way.
+  // Outcome of an enabling CTRL write whose effect lies somewhere before its response edge;
+  // the latest core reset that the window meets decides. The bench cannot see the effect edge
+  // itself, so a window that reaches past the second edge with rst_n high again may end
+  // either way.
   localparam int ENABLE_HELD = 0;
   localparam int ENABLE_SETS = 1;
   localparam int ENABLE_EITHER = 2;
