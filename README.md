@@ -118,5 +118,8 @@ when the content of its inputs changes.
   core reset of the flush-count pipeline register in the event counters (no
   port shows it in the runs tried).
 - The testbench does not check `scan_out` (it would break on a stitched
-  netlist), a core reset during a CTRL write that enables traffic, or counter
-  wrap at 2^32.
+  netlist) or counter wrap at 2^32. Where an enabling CTRL write meets a core
+  reset, it cannot see the edge at which the write takes effect, so for a
+  write whose response comes after the second edge with `rst_n` high again it
+  accepts either outcome and checks that the headers agree with the CTRL
+  value read back.
