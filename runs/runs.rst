@@ -71,3 +71,12 @@ otherwise; area is standard-cell area.
      - 3 (7_groute)
      - 0 (routing and deck)
      - 8,368.7
+   * - `r07 <r07_signoff_repeat.rst>`_
+     - 0a966ff
+     - sign-off, PASS
+     - +54.2
+     - 0
+     - +7.1
+     - 3 (7_groute)
+     - 0 (routing and deck)
+     - 8,368.7

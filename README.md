@@ -15,8 +15,9 @@ macros, built once and placed sixteen times on the die.
 ## Targets and results
 
 Figures come from run r06 (`make signoff` on a clean checkout of commit
-15e314e); the run records are in [runs/](runs/runs.rst). The design is
-**signed off**: the sign-off command's verdict on that run is
+15e314e) and were repeated unchanged by run r07 on commit 0a966ff; the run
+records are in [runs/](runs/runs.rst). The design is **signed off**: the
+sign-off command's verdict on both runs is
 `SIGNOFF PASS hv_slicer: 29 passed; not applicable: frozen, antenna, levels,
 faults, record`, and every own check on the final layout passed.
 
@@ -60,14 +61,14 @@ Closed:
   ([doc/plan.rst](doc/plan.rst)), review table
   ([doc/design_review.rst](doc/design_review.rst)), integration notes
   ([doc/integration.rst](doc/integration.rst)) and the bus plan
-  ([doc/bus_plan.rst](doc/bus_plan.rst)), generated from run r06's routed
+  ([doc/bus_plan.rst](doc/bus_plan.rst)), generated from run r07's routed
   database.
 - Full-size RTL at slot reach 32, frozen at commit 7310cc0; reference model
   and self-checking testbench.
 - The layout from synthesis to GDS, one script a stage with a checkpoint
   each: floorplan, power grid, scan swap and stitch, placement, clock trees,
   routing, repair, fill and GDS merge.
-- Sign-off: every check passes in both modes (run r06), and
+- Sign-off: every check passes in both modes (runs r06 and r07), and
   [signoff/pending](signoff/pending) is empty.
 - The own checks in `make signoff`: floorplan and routed layers with the M7
   reservation, both clock trees, the scan shift through every chain, the bus
