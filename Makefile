@@ -186,5 +186,5 @@ signoff: layout
 	exit $$status
 
 signoff-own: layout
-	$(MAKE) check-routed check-clocks scan-shift bus-plan bench-sim unit-bench \
+	$(MAKE) check-routed check-clocks clock-port-margin scan-shift bus-plan bench-sim unit-bench \
 	    SCAN_NETLIST=$(BUILD)/flow/final.v BUS_PLAN_DB=$(BUILD)/flow/final.odb
