@@ -35,10 +35,16 @@ BUS_PLAN_SDC ?= constraints/func.sdc
 BUS_PLAN_DOC := doc/bus_plan.rst
 BUS_PLAN_DIR := $(BUILD)/busplan
 BUS_PLAN_THREADS := 4
+bus_plan_env = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(BUILD)/flow BUS_PLAN_SDC=$(BUS_PLAN_SDC) \
+    BUS_PLAN_COMMIT=$$(git describe --always --dirty) BUS_PLAN_THREADS=$(BUS_PLAN_THREADS)
 
-.PHONY: bus-plan
+.PHONY: bus-plan bus-plan-negative
 bus-plan: $(BUS_PLAN_DB)
 	@mkdir -p $(BUS_PLAN_DIR)
-	FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(BUILD)/flow BUS_PLAN_DB=$< BUS_PLAN_SDC=$(BUS_PLAN_SDC) \
-	    BUS_PLAN_DOC=$(BUS_PLAN_DOC) BUS_PLAN_COMMIT=$$(git describe --always --dirty) \
-	    BUS_PLAN_THREADS=$(BUS_PLAN_THREADS) $(PNR) -exit scripts/bus_plan.tcl 2>&1 | tee $(BUS_PLAN_DIR)/bus_plan.log
+	$(bus_plan_env) BUS_PLAN_DB=$< BUS_PLAN_DOC=$(BUS_PLAN_DOC) BUS_PLAN_WORK=$(BUS_PLAN_DIR) \
+	    $(PNR) -exit scripts/bus_plan.tcl 2>&1 | tee $(BUS_PLAN_DIR)/bus_plan.log
+
+bus-plan-negative: $(BUS_PLAN_DB)
+	@mkdir -p $(BUS_PLAN_DIR)
+	$(bus_plan_env) PNR=$(PNR) scripts/bus_plan_negative.sh $< $(BUS_PLAN_DIR)/negative \
+	    2>&1 | tee $(BUS_PLAN_DIR)/bus_plan_negative.log

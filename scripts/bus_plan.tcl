@@ -4,12 +4,25 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set checkpoint $::env(BUS_PLAN_DB)
 set sdc_file $::env(BUS_PLAN_SDC)
 set doc_path $::env(BUS_PLAN_DOC)
+set work_dir $::env(BUS_PLAN_WORK)
 set commit $::env(BUS_PLAN_COMMIT)
 set min_span 200.0
 set min_width 8
-set logic_span 100.0
+set short_span 100.0
 set_thread_count $::env(BUS_PLAN_THREADS)
 set start_time [clock milliseconds]
+file mkdir $work_dir
+
+proc elapsed {} {
+  return [format "%.1f s" [expr {([clock milliseconds] - $::start_time) / 1000.0}]]
+}
+
+# Stop with a failure
+proc fail {message} {
+  puts "BUS PLAN FAIL: $message"
+  puts "bus-plan: $::doc_path not written"
+  exit 1
+}
 
 # Read the checkpoint with the slow corner's libraries
 foreach lib $slow_libs {
@@ -17,36 +30,11 @@ foreach lib $slow_libs {
 }
 read_db $checkpoint
 set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  fail "$checkpoint holds no design"
+}
 set dbu [$block getDbUnitsPerMicron]
-
-# Propagate clocks once the clock tree is built
-set ::clock_tree_built 0
-foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-  if {[regexp {^(BUF|CKINV|INV)} [[[$iterm getInst] getMaster] getName]]} {
-    set ::clock_tree_built 1
-  }
-}
-read_sdc $sdc_file
-source $rc_script
-
-# Take wire parasitics from the routed wires where there are any
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$routed} {
-  extract_parasitics -ext_model_file $rcx_rules
-  set wire_source "extracted from the routed wires"
-  set layer_source "routed wires"
-} else {
-  estimate_parasitics -global_routing
-  set wire_source "estimated from the global route"
-  set layer_source "global route guides"
-}
-puts "bus-plan: read $checkpoint, clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}], parasitics $wire_source"
+puts "bus-plan: read $checkpoint in [elapsed]"
 
 # Cell classes
 set class_of_master [dict create]
@@ -73,6 +61,15 @@ proc cell_class {inst} {
   return [dict get $class_of_master $name]
 }
 
+# Pins that end a wire, and scan pins
+# A wire that reaches any other pin of a register or clock gate has run into a clock, so
+# the run stops there.
+set station_pins {register {D} clock_gate {ENA}}
+set scan_pins {SI SE}
+proc is_scan_port {bterm} {
+  return [regexp {^scan_} [$bterm getName]]
+}
+
 # Names of register groups
 proc group_of {name} {
   set name [string map {\\ ""} $name]
@@ -80,6 +77,10 @@ proc group_of {name} {
   regsub {\[[0-9]+\]$} $name {} name
   regsub -all {\[[0-9]+\]} $name {[*]} name
   return $name
+}
+proc port_group {bterm} {
+  regsub {\[[0-9]+\]$} [$bterm getName] {} port
+  return "$port (port)"
 }
 
 # Places of pins and cells in um
@@ -91,27 +92,51 @@ proc pin_xy {pin} {
   }
   lassign [$pin getAvgXY] found x y
   if {!$found} {
-    set box [[$pin getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    return [cell_xy [$pin getInst]]
   }
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
-proc cell_x {inst} {
+proc cell_xy {inst} {
   global dbu
   set box [$inst getBBox]
-  return [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Loads of a net through repeaters, as {nets repeaters loads}
-# Shift inputs and scan enables are left out, and so is a repeater that feeds only them.
-proc walk_tree {net} {
-  set nets [list $net]
-  set repeaters {}
-  set loads {}
+# Span of a wire around its pins and cells
+proc wire_span {pins cells} {
+  set xs {}
+  set ys {}
+  foreach point [concat [lmap pin $pins {pin_xy $pin}] [lmap inst $cells {cell_xy $inst}]] {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+# Follow a wire to its stations, as {nets repeaters logic loads}
+# A cell is kept only if a branch behind it reaches a station, which drops the buffers of
+# the scan chain. The widest wire of run r07's layout passes 4,529 cells, so a wire far
+# beyond that is taken as a fault of the trace.
+set trace_limit [expr {[info exists ::env(BUS_PLAN_TRACE_LIMIT)] ? $::env(BUS_PLAN_TRACE_LIMIT) : 20000}]
+set largest_trace 0
+proc trace_wire {net what} {
+  global trace
+  array unset trace
+  array set trace {nets {} repeaters {} logic {} loads {} cells 0}
+  set trace(what) $what
+  follow_net $net
+  set ::largest_trace [expr {max($::largest_trace, $trace(cells))}]
+  return [list $trace(nets) $trace(repeaters) $trace(logic) $trace(loads)]
+}
+
+proc follow_net {net} {
+  global trace station_pins scan_pins
+  set reached 0
   foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      lappend loads $bterm
+    if {[$bterm getIoType] eq "OUTPUT" && ![is_scan_port $bterm]} {
+      lappend trace(loads) $bterm
+      set reached 1
     }
   }
   foreach iterm [$net getITerms] {
@@ -120,18 +145,102 @@ proc walk_tree {net} {
     }
     set inst [$iterm getInst]
     set class [cell_class $inst]
-    if {$class eq "register" && [[$iterm getMTerm] getName] in {SI SE}} {
+    set pin [[$iterm getMTerm] getName]
+    if {$class eq "macro"} {
+      lappend trace(loads) $iterm
+      set reached 1
+    } elseif {$class in {register clock_gate}} {
+      if {$pin in $scan_pins} {
+        continue
+      }
+      if {$pin ni [dict get $station_pins $class]} {
+        fail "the wire of $trace(what) reaches pin $pin of [$inst getName], which ends no data wire"
+      }
+      lappend trace(loads) $iterm
+      set reached 1
+    } else {
+      if {![info exists trace(done,$inst)]} {
+        follow_cell $inst $class
+      }
+      if {$trace(done,$inst)} {
+        set reached 1
+      }
+    }
+  }
+  if {$reached} {
+    lappend trace(nets) $net
+  }
+  return $reached
+}
+
+proc follow_cell {inst class} {
+  global trace trace_limit
+  set trace(done,$inst) 0
+  if {[incr trace(cells)] > $trace_limit} {
+    fail "the wire of $trace(what) passes more than $trace_limit cells"
+  }
+  set reached 0
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [follow_net [$output getNet]]} {
+      set reached 1
+    }
+  }
+  set trace(done,$inst) $reached
+  if {$reached} {
+    lappend trace([expr {$class eq "repeater" ? "repeaters" : "logic"}]) $inst
+  }
+}
+
+# Collect the drivers of each group
+set drivers_of [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" || [regexp {^(clk|cfg_clk|scan_)} [$bterm getName]]} {
+    continue
+  }
+  dict lappend drivers_of [port_group $bterm] $bterm
+}
+set macros {}
+foreach inst [$block getInsts] {
+  set class [cell_class $inst]
+  if {$class ni {register macro}} {
+    continue
+  }
+  if {$class eq "macro"} {
+    lappend macros $inst
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
-    if {$class eq "repeater"} {
+    if {$class eq "register"} {
+      dict lappend drivers_of [group_of [$inst getName]] $iterm
+    } else {
+      regsub {\[[0-9]+\]$} [[$iterm getMTerm] getName] {} pin
+      dict lappend drivers_of "[group_of [$inst getName]]/$pin" $iterm
+    }
+  }
+}
+
+# Find the read selects
+# A read select is a logic cell that the outputs of two macros reach through repeaters
+# alone, such as the profile table multiplexer. Synthesis may place it next to the loads
+# rather than the macros, so its output alone can be a short wire.
+proc repeater_tree {net} {
+  set nets [list $net]
+  set repeaters {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[cell_class $inst] eq "repeater"} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lassign [walk_tree [$output getNet]] sub_nets sub_repeaters sub_loads
-          if {[llength $sub_loads] > 0} {
-            lappend repeaters $inst {*}$sub_repeaters
-            lappend nets {*}$sub_nets
-            lappend loads {*}$sub_loads
-          }
+          lassign [repeater_tree [$output getNet]] sub_nets sub_repeaters sub_loads
+          lappend nets {*}$sub_nets
+          lappend repeaters $inst {*}$sub_repeaters
+          lappend loads {*}$sub_loads
         }
       }
     } else {
@@ -140,123 +249,163 @@ proc walk_tree {net} {
   }
   return [list $nets $repeaters $loads]
 }
-
-# Span of a tree: the longer side of the box around its driver and loads
-proc tree_span {driver loads} {
-  lassign [pin_xy $driver] x_min y_min
-  set x_max $x_min
-  set y_max $y_min
-  foreach load $loads {
-    lassign [pin_xy $load] x y
-    set x_min [expr {min($x_min, $x)}]
-    set x_max [expr {max($x_max, $x)}]
-    set y_min [expr {min($y_min, $y)}]
-    set y_max [expr {max($y_max, $y)}]
-  }
-  return [expr {max($x_max - $x_min, $y_max - $y_min)}]
-}
-
-# Register groups that a bus starts or ends at, with their x ranges
-# The search runs through logic, forward from the loads or back from the drivers, and stops
-# at registers, clock gates, macros and ports.
-proc stations {pins direction} {
-  set groups [dict create]
-  set seen [dict create]
-  set queue $pins
-  while {[llength $queue] > 0} {
-    set pin [lindex $queue end]
-    set queue [lrange $queue 0 end-1]
-    if {[string match *dbBTerm* $pin]} {
-      regsub {\[[0-9]+\]$} [$pin getName] {} port
-      dict lappend groups "$port (port)" [lindex [pin_xy $pin] 0]
-      continue
-    }
-    set inst [$pin getInst]
-    set class [cell_class $inst]
-    if {$class in {register clock_gate macro}} {
-      dict lappend groups [group_of [$inst getName]] [cell_x $inst]
-      continue
-    }
-    if {[dict exists $seen $inst]} {
-      continue
-    }
-    dict set seen $inst 1
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL"} {
-        continue
-      }
-      if {$direction eq "forward" && [$iterm isOutputSignal]} {
-        lappend queue {*}[lindex [walk_tree $net] 2]
-      } elseif {$direction eq "back" && [$iterm isInputSignal]} {
-        foreach bterm [$net getBTerms] {
-          if {[$bterm getIoType] eq "INPUT"} {
-            lappend queue $bterm
-          }
-        }
-        foreach driver [$net getITerms] {
-          if {[$driver isOutputSignal]} {
-            lappend queue $driver
-          }
-        }
-      }
-    }
-  }
-  return $groups
-}
-
-# Group the net trees into buses
-# A bus is a register group, a macro output or an input port. Nets driven by logic are
-# grouped only where they span more than logic_span, by the registers that they reach.
-set buses [dict create]
-set long_logic {}
-proc add_bit {bus driver tree} {
-  global buses
-  lassign $tree nets repeaters loads
-  if {[llength $loads] == 0} {
-    return
-  }
-  dict lappend buses $bus [list $driver $nets $repeaters $loads [tree_span $driver $loads]]
-}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" || [regexp {^(clk|cfg_clk|scan_)} $name]} {
-    continue
-  }
-  regsub {\[[0-9]+\]$} $name {} port
-  add_bit "$port (port)" $bterm [walk_tree [$bterm getNet]]
-}
-foreach inst [$block getInsts] {
-  set class [cell_class $inst]
-  if {$class in {repeater tie clock_gate}} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
+set feeds_of [dict create]
+foreach macro $macros {
+  foreach iterm [$macro getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
-    set tree [walk_tree [$iterm getNet]]
-    if {$class eq "register"} {
-      add_bit [group_of [$inst getName]] $iterm $tree
-    } elseif {$class eq "macro"} {
-      regsub {\[[0-9]+\]$} [[$iterm getMTerm] getName] {} pin
-      add_bit "[group_of [$inst getName]]/$pin" $iterm $tree
-    } elseif {[llength [lindex $tree 2]] > 0} {
-      set span [tree_span $iterm [lindex $tree 2]]
-      if {$span > $logic_span} {
-        lappend long_logic [list $iterm $tree]
+    lassign [repeater_tree [$iterm getNet]] nets repeaters loads
+    foreach load $loads {
+      set inst [$load getInst]
+      if {[cell_class $inst] eq "logic"} {
+        dict lappend feeds_of $inst [list $macro $iterm $nets $repeaters]
       }
     }
   }
 }
-
-# Group long nets driven by logic by the registers they reach
-foreach entry $long_logic {
-  lassign $entry iterm tree
-  set groups [lsort [dict keys [stations [lindex $tree 2] forward]]]
-  add_bit "logic into [join $groups {, }]" $iterm $tree
+set selects {}
+dict for {inst feeds} $feeds_of {
+  if {[llength [lsort -unique [lmap feed $feeds {lindex $feed 0}]]] >= 2} {
+    lappend selects $inst
+  }
 }
-puts "bus-plan: [dict size $buses] driver groups found in [expr {([clock milliseconds] - $start_time) / 1000.0}] s"
+if {[llength $selects] == 0} {
+  fail "no cell selects between the read data of two macros, so the profile selects cannot be traced"
+}
+puts "bus-plan: [llength $macros] macros, [llength $selects] read select cells, [dict size $drivers_of] driver groups in [elapsed]"
+
+# Trace every bit
+# A bit is {drivers nets repeaters logic loads span}, and the slack is found through its
+# drivers.
+set buses [dict create]
+set from_of [dict create]
+proc add_bit {bus drivers span_pins span_cells tree} {
+  global buses
+  lassign $tree nets repeaters logic loads
+  if {[llength $loads] == 0} {
+    return
+  }
+  set span [wire_span [concat $span_pins $loads] [concat $span_cells $repeaters $logic]]
+  dict lappend buses $bus [list $drivers $nets $repeaters $logic $loads $span]
+}
+set traced 0
+dict for {group drivers} $drivers_of {
+  if {[llength $drivers] < $min_width} {
+    continue
+  }
+  foreach driver $drivers {
+    set name [expr {[string match *dbBTerm* $driver] ? [$driver getName] : "[[$driver getInst] getName]/[[$driver getMTerm] getName]"}]
+    add_bit $group [list $driver] [list $driver] {} [trace_wire [$driver getNet] $name]
+    incr traced
+  }
+  if {[string match *dbBTerm* [lindex $drivers 0]]} {
+    dict set from_of $group [dict create $group [lmap driver $drivers {lindex [pin_xy $driver] 0}]]
+  } else {
+    set inst [[lindex $drivers 0] getInst]
+    dict set from_of $group [dict create [group_of [$inst getName]] \
+      [lmap driver $drivers {lindex [cell_xy [$driver getInst]] 0}]]
+  }
+}
+puts "bus-plan: traced $traced bits in [elapsed], at most $largest_trace cells on one wire"
+
+# Trace the read selects
+# The wire of a select bit starts at the macros, so it takes in the read data nets and
+# repeaters in front of the cell. Bits are grouped by the units that they reach.
+proc common_parent {names} {
+  set parts [split [lindex $names 0] .]
+  foreach name $names {
+    set other [split $name .]
+    set length 0
+    while {$length < [llength $parts] && [lindex $parts $length] eq [lindex $other $length]} {
+      incr length
+    }
+    set parts [lrange $parts 0 [expr {$length - 1}]]
+  }
+  return [join $parts .]
+}
+proc load_unit {load} {
+  if {[string match *dbBTerm* $load]} {
+    return [port_group $load]
+  }
+  set group [group_of [[$load getInst] getName]]
+  return [expr {[string first . $group] < 0 ? $group : [string range $group 0 [expr {[string last . $group] - 1}]]}]
+}
+set select_names [dict create]
+set select_xs [dict create]
+set from_macros [dict create]
+foreach inst $selects {
+  set feeds [dict get $feeds_of $inst]
+  set macro_names [lsort -unique [lmap feed $feeds {group_of [[lindex $feed 0] getName]}]]
+  set source [common_parent $macro_names]
+  if {$source eq ""} {
+    set source [join $macro_names " and "]
+  }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set tree [trace_wire [$output getNet] "the read select [$inst getName]"]
+    lassign $tree nets repeaters logic loads
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set units [lsort -unique [lmap load $loads {load_unit $load}]]
+    set bus "$source read select into [join $units {, }]"
+    set macro_pins {}
+    foreach feed $feeds {
+      lassign $feed macro pin feed_nets feed_repeaters
+      lappend macro_pins $pin
+      lappend nets {*}$feed_nets
+      lappend repeaters {*}$feed_repeaters
+      dict set from_macros $bus [group_of [$macro getName]] [lindex [cell_xy $macro] 0]
+    }
+    dict set select_names $bus "$source read select"
+    dict lappend select_xs $bus [lindex [cell_xy $inst] 0]
+    add_bit $bus [list $output] $macro_pins [list $inst] [list $nets $repeaters [concat $logic [list $inst]] $loads]
+  }
+}
+dict for {bus xs} $select_xs {
+  dict set from_of $bus [dict merge [dict create [dict get $select_names $bus] $xs] [dict get $from_macros $bus]]
+}
+puts "bus-plan: [dict size $buses] buses traced in [elapsed], at most $largest_trace cells on one wire"
+
+# Read the constraints and the wires
+# Timing sees extracted wires only once they are written and read back as SPEF. The
+# constraints are read again on the wires, because the port budgets count from the mean
+# clock arrival found as they are read.
+set ::clock_tree_built 0
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  if {[regexp {^(BUF|CKINV|INV)} [[[$iterm getInst] getMaster] getName]]} {
+    set ::clock_tree_built 1
+  }
+}
+read_sdc $sdc_file
+source $rc_script
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $rcx_rules
+  set spef [file join $work_dir bus_plan.spef]
+  write_spef $spef
+  read_spef $spef
+  set wire_source "extracted from the routed wires"
+  set layer_source "routed wires"
+} else {
+  estimate_parasitics -global_routing
+  set wire_source "estimated from the global route"
+  set layer_source "global route guides"
+}
+read_sdc $sdc_file
+if {!$routed} {
+  estimate_parasitics -global_routing
+}
+puts "bus-plan: clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}], parasitics $wire_source, in [elapsed]"
 
 # Stations of a table cell, the groups with the most cells first
 proc describe_stations {groups} {
@@ -320,6 +469,15 @@ proc describe_layers {lengths} {
   return [join $parts ", "]
 }
 
+# Count the ends by kind
+proc describe_ends {loads} {
+  set counts [dict create]
+  foreach load $loads {
+    dict incr counts [expr {[string match *dbBTerm* $load] ? "port" : [cell_class [$load getInst]]}]
+  }
+  return [join [lmap {kind count} $counts {list $count $kind}] ", "]
+}
+
 # Measure each bus
 set long_rows {}
 set short_rows {}
@@ -329,10 +487,7 @@ dict for {bus bits} $buses {
   if {[llength $bits] < $min_width} {
     continue
   }
-  set span 0.0
-  foreach bit $bits {
-    set span [expr {max($span, [lindex $bit 4])}]
-  }
+  set span [tcl::mathfunc::max {*}[lmap bit $bits {lindex $bit 5}]]
   lappend ranked [list $bus $span]
 }
 foreach entry [lsort -real -decreasing -index 1 $ranked] {
@@ -340,7 +495,7 @@ foreach entry [lsort -real -decreasing -index 1 $ranked] {
   set bits [dict get $buses $bus]
   set width [llength $bits]
   if {$span <= $min_span} {
-    if {$span > $logic_span} {
+    if {$span > $short_span} {
       lappend short_rows [list $bus $width $span]
     }
     continue
@@ -348,31 +503,27 @@ foreach entry [lsort -real -decreasing -index 1 $ranked] {
   set drivers {}
   set nets {}
   set repeaters {}
+  set logic {}
   set loads {}
   foreach bit $bits {
-    lassign $bit driver bit_nets bit_repeaters bit_loads
-    lappend drivers $driver
+    lassign $bit bit_drivers bit_nets bit_repeaters bit_logic bit_loads
+    lappend drivers {*}$bit_drivers
     lappend nets {*}$bit_nets
     lappend repeaters {*}$bit_repeaters
+    lappend logic {*}$bit_logic
     lappend loads {*}$bit_loads
   }
+  set loads [lsort -unique $loads]
 
-  # Find the stations at both ends
-  set first_driver [lindex $drivers 0]
-  if {[string match *dbBTerm* $first_driver] || [cell_class [$first_driver getInst]] in {register macro}} {
-    set from [dict create]
-    foreach driver $drivers {
-      if {[string match *dbBTerm* $driver]} {
-        regsub {\[[0-9]+\]$} [$driver getName] {} port
-        dict lappend from "$port (port)" [lindex [pin_xy $driver] 0]
-      } else {
-        dict lappend from [group_of [[$driver getInst] getName]] [cell_x [$driver getInst]]
-      }
+  # Name the stations at the far end
+  set to [dict create]
+  foreach load $loads {
+    if {[string match *dbBTerm* $load]} {
+      dict lappend to [port_group $load] [lindex [pin_xy $load] 0]
+    } else {
+      dict lappend to [group_of [[$load getInst] getName]] [lindex [cell_xy [$load getInst]] 0]
     }
-  } else {
-    set from [stations $drivers back]
   }
-  set to [stations $loads forward]
 
   # Find the worst setup slack through the bus
   set pins [lmap driver $drivers {sta::db_to_sta_pin $driver}]
@@ -398,13 +549,13 @@ foreach entry [lsort -real -decreasing -index 1 $ranked] {
     incr failures
   }
   set repeater_count [llength [lsort -unique $repeaters]]
-  lappend long_rows [list $bus $width $span [describe_stations $from] [describe_stations $to] $layers \
-    $repeater_count $slack_text]
-  puts [format "bus-plan: %-48s %5d bits %6.1f um %5d repeaters slack %s ps" $bus $width $span $repeater_count $slack_text]
+  lappend long_rows [list $bus $width $span [describe_stations [dict get $from_of $bus]] [describe_stations $to] \
+    $layers $repeater_count $slack_text]
+  puts [format "bus-plan: %-48s %5d bits %6.1f um %5d repeaters %5d logic cells slack %s ps, ends at %s" $bus $width \
+    $span $repeater_count [llength [lsort -unique $logic]] $slack_text [describe_ends $loads]]
 }
 if {$failures > 0} {
-  puts "BUS PLAN FAIL ($failures problems), $doc_path not written"
-  exit 1
+  fail "$failures buses could not be measured"
 }
 
 # Write the page
@@ -451,8 +602,8 @@ puts $out "
 Shorter buses
 -------------
 
-These buses span between [format %.0f $logic_span] and [format %.0f $min_span] um and are not planned further. The
-rest stay within [format %.0f $logic_span] um.
+These buses span between [format %.0f $short_span] and [format %.0f $min_span] um and are not planned further. The
+rest stay within [format %.0f $short_span] um.
 
 .. list-table::
    :header-rows: 1
@@ -467,22 +618,35 @@ How the buses are measured
 --------------------------
 
 A bus is a register group (the registers of one RTL signal, across the slots
-or banks of a generate loop), a macro output or an input port. Nets driven by
-logic, such as the profile selects behind the table multiplexer, are grouped
-by the registers that they reach where they span more than [format %.0f $logic_span] um. Groups of
-fewer than $min_width bits are left out, and so are the scan connections.
+or banks of a generate loop), a macro output or an input port. Groups of fewer
+than $min_width bits are left out.
 
-Each bit is followed from its driver through the buffers and inverters on its
-way, which are the repeaters counted. Its span is the longer side of the box
-around its driver and loads, and a bus takes the span of its longest bit.
+Each bit is followed from its driver along the whole wire to the next
+stations: register data pins, clock gate enables, macro inputs and output
+ports. The trace passes through every buffer, inverter and logic cell on the
+way and takes every fanout branch. The scan connections are left out, and so
+is a cell whose branches reach no station, such as a buffer of the scan chain.
+The repeaters of a bus are all the buffers and inverters on the wires of its
+bits, hold buffers included, each counted once. A cell that two buses share is
+counted in both.
 
-The stations are the register groups, macros and ports at either end, found
-through any logic between them, with the x range of their cells in um from
-the die's west edge. At most four are named at each end, those with the most
-cells first. The layers give each metal's share of the bus's wire length,
-from the $layer_source. The slack is the worst setup slack of any path
-through the bus at the slow corner (SS, 0.63 V, 100 C), with
+A cell in which the read data of two macros meet is a read select (the table
+multiplexer of ``u_profile`` is one). Its outputs form a bus of their own,
+named after the units whose stations they reach, so the profile selects have
+their own row. The wire of a select bit starts at the macros and takes in the
+read data nets in front of the cell, and its From column gives the select
+cells and the macros behind them. Note that synthesis can place a read select
+beside its stations, as the x range of its cells shows. The long part of the
+wire is then the macros' read data.
+
+The span of a bit is the longer side of the box around its driver, the cells
+on its way and its stations, and a bus takes the span of its longest bit. The
+stations are given with the x range of their cells in um from the die's west
+edge. At most four groups are named at each end, those with the most cells
+first. The layers give each metal's share of the bus's wire length, from the
+$layer_source. The slack is the worst setup slack of any path through the
+bus's drivers at the slow corner (SS, 0.63 V, 100 C), with
 [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}] and parasitics $wire_source."
 close $out
 file rename -force $doc_path.new $doc_path
-puts "bus-plan: wrote $doc_path, [llength $long_rows] buses over $min_span um, in [expr {([clock milliseconds] - $start_time) / 1000.0}] s"
+puts "bus-plan: wrote $doc_path, [llength $long_rows] buses over $min_span um, in [elapsed]"

@@ -73,8 +73,8 @@ Closed:
 - The own checks in `make signoff`: floorplan and routed layers with the M7
   reservation, both clock trees, the scan shift through every chain, the bus
   plan, and the simulator and unit benches. The floorplan and routed-layout
-  check, the clock-tree check and the scan shift simulation are each seen to
-  fail on bad inputs by their `*-negative` targets.
+  check, the clock-tree check, the scan shift simulation and the bus plan are
+  each seen to fail on bad inputs by their `*-negative` targets.
 - CI (`make ci`, about 3 minutes): sign-off's lock, design, bench, coverage
   and mutants checks, the flow through global placement with its own checks,
   equivalence of the placed netlist, the early sign-off run, the scan shift
