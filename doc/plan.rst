@@ -281,8 +281,12 @@ corner with LVT cells (run r01).
      - 10,126
      - 5,201.7
 
-Every reach stays below the planned 50,000 cells before layout buffers, and
-R = 32 comes nearest, so the block is built with R = 32. Every slot then
+Every reach stays below the first estimate of 50,000 cells before layout
+buffers, and R = 32 comes nearest, so the block is built with R = 32. The
+planned size was then corrected to the count of this synthesis, about 36,000
+cells, and the design was neither padded nor cut to meet the first estimate.
+The specification's planned cell count (72,000, twice that synthesis count)
+bounds the synthesized netlist at 1.5 times its value. Every slot then
 reaches every container, and no live set is refused for reach: any set of up
 to 16 live containers can be placed. The profile compiler needs no table of
 unplaceable sets at this reach. (At R = 16 the sixteen sets of 16 consecutive

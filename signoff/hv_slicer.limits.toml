@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+# Twice the cell count of the first synthesis at slot reach 32 (about 36,000).
+cells = 72000
 
 [limits]
 ir_drop_pct = 3
@@ -80,3 +81,10 @@ min = 6
 [[goal]]
 figure = "bench_max_cut_latency_max"
 max = 6
+
+# The outline fixed at RTL freeze: a 3:1 rectangle at 46% starting utilization,
+# 311.148 x 103.680 um (32,259.8 um2), held within 2%.
+[[goal]]
+figure = "die_area_um2"
+min = 31615.0
+max = 32905.0
