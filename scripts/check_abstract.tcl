@@ -461,9 +461,11 @@ foreach x $grid_x {
 }
 set unmarked [lmap x $reserved_x {expr {[dict exists $layout_blocked $x] ? [continue] : [um $x]}}]
 set misplaced [lmap x $used_x {expr {[dict exists $layout_blocked $x] ? [um $x] : [continue]}}]
-check [expr {[llength $reserved_x] > 0 && [llength $unmarked] == 0 && [llength $misplaced] == 0}] \
-  "[llength $reserved_x] of [llength $grid_x] $reserved_layer tracks reserved, every third from the west edge,\
-    each with the layout's full-height blockage and no other[summary [concat $unmarked $misplaced]]"
+set first_track [lindex $grid_x 0]
+check [expr {[llength $reserved_x] > 0 && $first_track >= 0 && $first_track < [$reserved getPitchX]
+    && [llength $unmarked] == 0 && [llength $misplaced] == 0}] \
+  "[llength $reserved_x] of [llength $grid_x] $reserved_layer tracks reserved, every third from the first at\
+    x [um $first_track], each with the layout's full-height blockage and no other[summary [concat $unmarked $misplaced]]"
 
 set m7_rects [expr {[dict exists $lef_obstructions $reserved_layer] ? [dict get $lef_obstructions $reserved_layer] : {}}]
 set blocked {}
