@@ -10,12 +10,11 @@ $(error MACRO_LEFS is not set: define the platform views before abstract.mk)
 endif
 
 # Layout and outputs
-# HANDOFF_DB and HANDOFF_DEF select the routed layout, HANDOFF_RUN names the run that made
-# it, for example make handoff-abstract HANDOFF_RUN=r07. The committed copies in handoff/
-# are what the die reads.
+# HANDOFF_DB and HANDOFF_DEF select the routed layout. The views are built into
+# build/handoff; the committed copies in handoff/ are what the die reads, and sign-off
+# holds them equal to the built ones.
 HANDOFF_DB ?= $(BUILD)/flow/final.odb
 HANDOFF_DEF ?= $(BUILD)/flow/final.def
-HANDOFF_RUN ?=
 HANDOFF_DIR := $(BUILD)/handoff
 ABSTRACT_LEF := $(HANDOFF_DIR)/hv_slicer.lef
 PIN_ORDER_CSV := $(HANDOFF_DIR)/hv_slicer_pins.csv
@@ -27,12 +26,9 @@ handoff_env = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(BUILD)/flow
 
 # Abstract view
 handoff-abstract: $(HANDOFF_DB) scripts/write_abstract.tcl flow/settings.tcl
-	@test -n "$(HANDOFF_RUN)" || { echo "handoff-abstract: give HANDOFF_RUN, the run of the layout" >&2; exit 1; }
-	@mkdir -p $(HANDOFF_DIR) handoff
-	$(handoff_env) ABSTRACT_DB=$< ABSTRACT_LEF=$(ABSTRACT_LEF) ABSTRACT_RUN=$(HANDOFF_RUN) \
-	    ABSTRACT_COMMIT=$$(git describe --always --dirty) $(PNR) -exit scripts/write_abstract.tcl \
+	@mkdir -p $(HANDOFF_DIR)
+	$(handoff_env) ABSTRACT_DB=$< ABSTRACT_LEF=$(ABSTRACT_LEF) $(PNR) -exit scripts/write_abstract.tcl \
 	    2>&1 | tee $(HANDOFF_DIR)/write_abstract.log
-	cp $(ABSTRACT_LEF) handoff/hv_slicer.lef
 
 # Check of the committed abstract view against the layout, and its negative test
 CHECK_ABSTRACT_LEF ?= handoff/hv_slicer.lef
@@ -49,12 +45,10 @@ check-abstract-negative: $(HANDOFF_DB) $(CHECK_ABSTRACT_LEF) scripts/check_abstr
 
 # Pin order table and page
 handoff-pin-order: $(HANDOFF_DB) scripts/write_pin_order.tcl
-	@test -n "$(HANDOFF_RUN)" || { echo "handoff-pin-order: give HANDOFF_RUN, the run of the layout" >&2; exit 1; }
-	@mkdir -p $(HANDOFF_DIR) handoff
-	PIN_ORDER_DB=$< PIN_ORDER_CSV=$(PIN_ORDER_CSV) PIN_ORDER_DOC=$(PIN_ORDER_DOC) PIN_ORDER_RUN=$(HANDOFF_RUN) \
+	@mkdir -p $(HANDOFF_DIR)
+	PIN_ORDER_DB=$< PIN_ORDER_CSV=$(PIN_ORDER_CSV) PIN_ORDER_DOC=$(PIN_ORDER_DOC) \
 	    PIN_ORDER_COMMIT=$$(git describe --always --dirty) $(PNR) -exit scripts/write_pin_order.tcl \
 	    2>&1 | tee $(HANDOFF_DIR)/write_pin_order.log
-	cp $(PIN_ORDER_CSV) handoff/hv_slicer_pins.csv
 
 # Check of the layout's pin order and the committed table, and its negative test
 CHECK_PIN_ORDER_CSV ?= handoff/hv_slicer_pins.csv
