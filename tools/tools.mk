@@ -12,6 +12,11 @@ PNR_VERSION = $(shell $(PNR) -version)
 SIM_VERSION = $(shell $(SIM) --version)
 EQCHECK_VERSION = $(shell $(EQCHECK) --version)
 
+# Versions that each step's content stamp holds, so a new tool redoes the step
+SYNTH_STAMP = $(SYNTH_VERSION)
+PNR_STAMP = $(PNR_VERSION)
+EQ_STAMP = $(SYNTH_VERSION) $(EQCHECK_VERSION)
+
 # Synthesis
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_THREADS := 4
@@ -30,3 +35,12 @@ tool-versions:
 	@echo "$(PNR_VERSION)"
 	@echo "$(SIM_VERSION)"
 	@echo "$(EQCHECK_VERSION)"
+
+# Check that every tool is installed
+.PHONY: tools-installed
+tools-installed:
+	@missing=0; \
+	for tool in $(SYNTH) $(PNR) $(SIM) $(EQCHECK); do \
+	    if ! command -v $$tool > /dev/null; then echo "tools: $$tool is not installed"; missing=1; fi; \
+	done; \
+	exit $$missing
