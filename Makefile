@@ -56,7 +56,7 @@ synth_command = $(SYNTH_RUN) top=$(TOP) files="$(RTL)" sdc=$(SDC_FUNC) libs="$(S
 synth: $(BUILD)/flow/1_synth.v $(BUILD)/flow/1_synth.stat
 
 $(BUILD)/synth/1_synth.sha: FORCE
-	@$(call content_stamp,$@,$(SYNTH_INPUTS),$(synth_command) $(SYNTH_VERSION))
+	@$(call content_stamp,$@,$(SYNTH_INPUTS),$(synth_command) $(SYNTH_STAMP))
 
 $(BUILD)/flow/1_synth.v $(BUILD)/flow/1_synth.stat &: $(BUILD)/synth/1_synth.sha
 	@mkdir -p $(BUILD)/flow $(BUILD)/synth
@@ -75,7 +75,7 @@ synth-reach: $(REACH_DIR)/1_synth.stat
 	@tail -n 9 $<
 
 $(REACH_DIR)/1_synth.sha: FORCE
-	@$(call content_stamp,$@,$(SYNTH_INPUTS),$(synth_command) reach=$(SLOT_REACH) $(SYNTH_VERSION))
+	@$(call content_stamp,$@,$(SYNTH_INPUTS),$(synth_command) reach=$(SLOT_REACH) $(SYNTH_STAMP))
 
 $(REACH_DIR)/1_synth.v $(REACH_DIR)/1_synth.stat &: $(REACH_DIR)/1_synth.sha
 	@rm -rf $(REACH_DIR)/1_synth.v $(REACH_DIR)/1_synth.stat $(REACH_DIR)/stages
@@ -98,7 +98,7 @@ eq_command = $(EQ_RUN) --top $(TOP) --libs "$(EQ_LIBS)"
 eq-synth: $(BUILD)/eq/synth.pass
 
 $(BUILD)/eq/synth.sha: $(BUILD)/flow/1_synth.v FORCE
-	@$(call content_stamp,$@,$(EQ_INPUTS),$(eq_command) $(SYNTH_VERSION) $(EQCHECK_VERSION))
+	@$(call content_stamp,$@,$(EQ_INPUTS),$(eq_command) $(EQ_STAMP))
 
 $(BUILD)/eq/synth.pass: $(BUILD)/eq/synth.sha
 	@rm -f $@
@@ -123,7 +123,7 @@ $(BUILD)/flow/4_place.v: $(BUILD)/flow/4_place.odb scripts/write_netlist.tcl
 eq-place: $(BUILD)/eq/place.pass
 
 $(BUILD)/eq/place.sha: $(BUILD)/flow/4_place.v FORCE
-	@$(call content_stamp,$@,$(BUILD)/flow/4_place.v $(RTL) $(EQ_LAYOUT_LIBS) $(EQ_PROVE) $(wildcard tools/eq/*),$(EQ_RUN) $(SYNTH_VERSION) $(EQCHECK_VERSION))
+	@$(call content_stamp,$@,$(BUILD)/flow/4_place.v $(RTL) $(EQ_LAYOUT_LIBS) $(EQ_PROVE) $(wildcard tools/eq/*),$(EQ_RUN) $(EQ_STAMP))
 
 $(BUILD)/eq/place.pass: $(BUILD)/eq/place.sha
 	@rm -f $@

@@ -61,7 +61,7 @@ endif
 
 define flow_stage
 $(FLOW_DIR)/$(1).sha: $(filter %.v %.odb,$($(1)_inputs)) $(FLOW_VIEWS) FORCE
-	@$$(call content_stamp,$$@,$$($(1)_inputs) $$(FLOW_COMMON),$$(PNR_VERSION) $$(FLOW_THREADS))
+	@$$(call content_stamp,$$@,$$($(1)_inputs) $$(FLOW_COMMON),$$(PNR_STAMP) $$(FLOW_THREADS))
 
 $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def &: $(FLOW_DIR)/$(1).sha
 	@mkdir -p $(FLOW_DIR)/logs
@@ -76,7 +76,7 @@ final_inputs := $(FLOW_DIR)/9_repair.odb flow/10_final.tcl
 FINAL_VIEWS := $(addprefix $(FLOW_DIR)/final.,odb def v) $(FLOW_DIR)/final_physical.v
 
 $(FLOW_DIR)/final.sha: $(FLOW_DIR)/9_repair.odb $(FLOW_VIEWS) FORCE
-	@$(call content_stamp,$@,$(final_inputs) $(FLOW_COMMON),$(PNR_VERSION) $(FLOW_THREADS))
+	@$(call content_stamp,$@,$(final_inputs) $(FLOW_COMMON),$(PNR_STAMP) $(FLOW_THREADS))
 
 $(FINAL_VIEWS) &: $(FLOW_DIR)/final.sha
 	@mkdir -p $(FLOW_DIR)/logs
