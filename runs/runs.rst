@@ -80,3 +80,12 @@ otherwise; area is standard-cell area.
      - 3 (7_groute)
      - 0 (routing and deck)
      - 8,368.7
+   * - `r08 <r08_clock_port_margin.rst>`_
+     - 4b59b45 (layout of r07)
+     - timing over clock-port transitions of 5 to 60 ps
+     - +54.1
+     - 0
+     - +1.9 (``clk`` 5 ps, ``cfg_clk`` 60 ps)
+     - n/a
+     - n/a
+     - 8,368.7
