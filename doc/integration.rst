@@ -2,9 +2,109 @@ Integration notes
 =================
 
 ``hv_slicer`` is placed sixteen times on the die, once at each cut. This page
-lists what the die top must provide and what it can rely on. The behaviour at
-the ports is in ``Interface of hv_slicer``; the floorplan and budgets are in
-``Plan of hv_slicer``.
+gives what the die top must do and what it can rely on when it places, powers,
+clocks and times the block. The behaviour at the ports is in ``Interface of
+hv_slicer``, the floorplan and budgets in ``Plan of hv_slicer``, and the order
+of the pins in ``Pin order of hv_slicer``. Figures name the run that made
+them (see ``runs/``).
+
+Hand-off files
+--------------
+
+``make handoff`` builds every view from the signed-off layout into
+``build/handoff/``. The small text views are also committed in ``handoff/``,
+and sign-off holds each committed view equal to the one just built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Committed
+   * - ``hv_slicer.gds``
+     - Layout, with both macros as black boxes (their LEF pins only)
+     - no
+   * - ``hv_slicer.v``
+     - Final netlist, as signed off
+     - no
+   * - ``hv_slicer_SS.spef``, ``hv_slicer_FF.spef``
+     - Parasitics extracted from the routed layout for the slow and the fast
+       corner
+     - no
+   * - ``hv_slicer.lef``
+     - Abstract: size, pins as placed, the M8 and M9 supply straps as pins,
+       obstructions on M1 to M7 with every reserved M7 track left open
+     - yes
+   * - ``hv_slicer_SS.lib``, ``hv_slicer_FF.lib``
+     - Timing models of the block at the slow and the fast corner
+     - yes
+   * - ``hv_slicer_func.sdc``, ``hv_slicer_shift.sdc``
+     - Stand-alone constraints of the two modes, with the clock references of
+       the port budgets written as numbers
+     - yes
+   * - ``hv_slicer_pins.csv``
+     - Every port with its edge, layer, position, order and band
+     - yes
+   * - ``fakeregfile_128x64_pins.csv``
+     - The bank macro's pins that its platform view crowds (see `Bank macro
+       view`_)
+     - yes
+   * - ``MANIFEST.txt``
+     - Size and SHA-256 of every file above, with the commit and the layout
+       they came from
+     - no
+
+Placement
+---------
+
+The block is 311.148 x 103.680 um. Place it in orientation R0. Mirroring about
+the x axis (MX) would also keep the reserved M7 tracks in place, but it moves
+the AXI pins to the south edge and was never timed; the abstract declares no
+symmetry, so placers keep R0.
+
+Put the block's origin on a multiple of 0.576 um in x and 0.192 um in y,
+counted from the die's origin, with the die's tracks made as the platform
+makes them. In x this keeps the M3, M5 and M7 tracks of block and die on one
+grid, and every third M7 track of the block (x = 0.016 + 0.192 n um from its
+west edge) on the die's reserved tracks. In y it keeps the M4 and M6 tracks
+of the west and east pins on the die's grid.
+
+Keep the die's cells out of the block's outline and at least 2 um clear of the
+edges that carry pins, so that a wire reaches every pin on its own layer. Over
+the block the die may route only on the reserved M7 tracks, with wires of the
+minimum M7 width. The abstract leaves each reserved track open for 0.048 um on
+either side of its centre and obstructs the rest of M1 to M7. M8 and M9 over
+the block belong to its supply straps.
+
+Power
+-----
+
+The block's mesh ends in straps of 1.6 um on M8 (horizontal, 10 um apart for
+each rail) and on M9 (vertical, 7.5 um apart for each rail), which the
+abstract gives as the pins of ``VDD`` and ``VSS``. The die joins them on M9:
+either its own M9 straps over the block lie exactly on the block's, or it feeds
+the block's M9 straps from above. Put no other die metal on M8 or M9 over the
+block.
+
+Feed each rail at least every 30 um in x and in y on its M9 straps. The drop
+analysis assumed exactly that: one source point a rail every 30 um where an M8
+and an M9 strap of the rail cross (60 points in all, listed in
+``signoff/hv_slicer.sources.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run r07, TT)
+     - Value
+   * - Power on the testbench's sustained workload at 1.0 GHz
+     - 178.3 mW, of which 134.3 mW in the macros (estimate)
+   * - Static drop on ``VDD``
+     - 2.58% (18.0 mV)
+   * - Static drop on ``VSS``
+     - 2.19%
+
+The specification allows 3% a rail for the block alone. The die's own drop
+adds to these figures.
 
 Clocks
 ------
@@ -27,9 +127,35 @@ Clocks
 The arrival of ``cfg_clk`` at its port must lie within 25 ps of the arrival of
 ``clk`` at its port, early or late, at every placement and corner. The
 block's constraints add these 25 ps to the setup and hold uncertainty of every
-path between the two clocks, so the block meets timing for any difference
-within that bound and for none beyond it. There are no synchronizers between
-the clocks.
+path between the clocks, so the block meets timing for any difference within
+that bound and for none beyond it. There are no synchronizers between the
+clocks.
+
+The transition at each clock port must stay between 5 and 60 ps at every
+corner. Run r08 timed the final layout at the four ends of that range in both
+modes: no slack goes negative, and the least hold is +1.9 ps at FF, on paths
+from ``clk`` to ``cfg_clk`` with 5 ps at ``clk`` and 60 ps at ``cfg_clk``.
+Include those paths in the die's flat timing, because that margin is thin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean clock arrival at the registers (run r07)
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 259.4 ps
+     - 192.5 ps
+     - 155.8 ps
+   * - ``cfg_clk``
+     - 269.2 ps
+     - 197.3 ps
+     - 156.0 ps
+
+The macros' branch of the ``clk`` tree is clocked ahead of the registers
+(about 33 ps at FF) to give the macro inputs their hold. The timing models
+carry these insertion delays in their arcs.
 
 In shift mode both clocks run at 100 MHz with ``scan_en`` at 1.
 
@@ -48,37 +174,60 @@ after reset until software has written every profile it uses and sets CTRL
 bit 0. To change a profile in use, write it into the shadow table, swap, and
 write the same change into the new shadow.
 
-Port budgets
-------------
+Ports
+-----
+
+Delays outside the block count from the mean clock arrival at the block's
+registers. Each input is driven by a ``BUFx4_ASAP7_75t_L`` and each output
+loaded with 10 fF in the block's timing.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Outside the block
+     - ``func``: outside the block
+     - ``shift``: outside the block
    * - ``hv_*``
      - ``clk``
      - 450 ps of input delay
+     - 4,000 ps
    * - ``flit_*``
      - ``clk``
      - 400 ps of output delay
+     - 4,000 ps
    * - ``s_axi_*``
      - ``cfg_clk``
      - 1,000 ps of input and of output delay
-   * - other ports
-     - own clock
+     - 4,000 ps
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
      - 500 ps
+     - 4,000 ps
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 500 ps
+     - 4,000 ps
 
-Delays count from the mean clock arrival at the block's registers. Each port
-is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF in the block's
-timing.
+The minimum delay outside the block is 0 for every port. The stand-alone
+constraints write the clock references as the mean arrivals above, one set a
+corner, and stop unless you set ``hv_slicer_corner`` to ``SS``, ``TT`` or
+``FF`` before reading them.
 
-Routing and power
+Bank macro view
+---------------
+
+The platform's view of ``fakeregfile_128x64`` draws its M4 supply stripes to
+0.024 um from 78 of its signal pins, closer than a wire into those pins may
+come. The layout and sign-off use a copy of the view with those stripes
+clipped to the macro's M4 obstruction, as the profile macro's view draws them.
+``handoff/fakeregfile_128x64_pins.csv`` lists the 78 pins, generated by
+``scripts/macro_view_pins.py`` from the platform's view, so that the memory's
+provider can confirm that the real macro keeps its stripes that far from them.
+
+What is estimated
 -----------------
 
-The block uses M1 to M7 for signals and leaves every third M7 track, counted
-from its west edge, empty for the die's own crossing buses. M8 and M9 carry
-the block's power mesh. The die top must feed each rail through a point on
-the M9 straps at least every 30 um in x and in y; the block's drop analysis
-assumes exactly that.
+Both macros have typical-only Liberty views and no layout. Timing through
+them (with 10% of derate each way in place of 5%), their power and the static
+drop are estimates, and the GDS holds them as black boxes.
