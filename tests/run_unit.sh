@@ -13,6 +13,8 @@ runs=(
     "sideband_bank_tb|3|"
     "cfg_engine_tb|1|+phase=0"
     "cfg_engine_tb|2|+phase=1"
+    "event_counters_tb|1|"
+    "event_counters_tb|2|"
 )
 
 failed=0
@@ -32,4 +34,28 @@ for run in "${runs[@]}"; do
         failed=1
     fi
 done
+
+# Run the wrap bench on a counter that saturates at 2^32-1, which must fail
+mutant=$out/saturate
+mkdir -p "$mutant"
+sed "s/count <= count + 32'(increment\[k\]);/count <= (33'(count) + 33'(increment[k]) > 33'h0_ffff_ffff) ? '1 : count + 32'(increment[k]);/" \
+    rtl/event_counters.sv > "$mutant/event_counters.sv"
+if cmp -s rtl/event_counters.sv "$mutant/event_counters.sv"; then
+    echo "FAIL negative event_counters_tb: the saturating change no longer applies to rtl/event_counters.sv"
+    failed=1
+else
+    sed "s#^rtl/event_counters.sv\$#$mutant/event_counters.sv#" tests/unit/event_counters_tb.f > "$mutant/event_counters_tb.f"
+    log=$mutant/event_counters_tb_1.log
+    echo "run event_counters_tb, seed 1, on a saturating counter (must fail)"
+    "$sim_hook" "$mutant/event_counters_tb.f" event_counters_tb 1 x "$log" +seed=1
+    status=$?
+
+    # Pass only on a failed run that reports a counter stuck at all ones
+    if [ $status -ne 0 ] && grep -q "counter [0-5] reads ffffffff, expected" "$log"; then
+        echo "PASS negative event_counters_tb: saturating counter caught"
+    else
+        echo "FAIL negative event_counters_tb: saturating counter not caught (see $log)"
+        failed=1
+    fi
+fi
 exit $failed
