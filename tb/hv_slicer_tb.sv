@@ -84,6 +84,7 @@ package hv_bench_pkg;
     int r_edge;
     int r_seen_cfg;
     bit behind_write;
+    bit unchecked;
     bit done;
     bit abandoned;
     int done_edge;
@@ -105,6 +106,7 @@ package hv_bench_pkg;
       r_edge = 0;
       r_seen_cfg = 0;
       behind_write = 1'b0;
+      unchecked = 1'b0;
       done = 1'b0;
       abandoned = 1'b0;
       done_edge = 0;
@@ -1055,6 +1057,7 @@ module hv_slicer_tb;
     if (o.kind == REG_COUNTER) begin
       counter_check_t c;
       if ($isunknown(data)) fail($sformatf("counter %0d reads %h", o.counter, data));
+      if (op.unchecked) return;
       c.k = o.counter;
       c.capture_low = op.ar_edge;
       c.capture_high = n;
@@ -2442,6 +2445,159 @@ module hv_slicer_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Core reset against the flush of a disable
+
+  localparam int FLUSH_FILL = 14;
+  localparam int FLUSH_STEADY = 15;
+  localparam int FLUSH_AFTER = 16;
+
+  // Offsets at which the flush's drop count was still read after the reset, by reset length
+  string kept_offsets [int];
+
+  // Counter read that the test judges itself, where the history cannot tell the outcome
+  task automatic read_counter_unchecked(int k, output bit [31:0] value);
+    read_op op;
+    op = post_read(ADDR_COUNTER + 12'(4 * k));
+    op.expect_resp = OKAY;
+    op.unchecked = 1'b1;
+    wait_read(op);
+    value = op.data;
+  endtask
+
+  function automatic int unsigned banked_entries();
+    int unsigned total;
+    total = 0;
+    for (int b = 0; b < BANKS; b++) total += model.bank[b].size();
+    return total;
+  endfunction
+
+  // Window of traffic enable opened by a disable accepted at edge a
+  function automatic int disable_window(int a);
+    for (int i = enable_track.low.size() - 1; i >= 0; i--) begin
+      if (enable_track.low[i] == a + 1 && enable_track.old_value[i] == 1'b1) return i;
+    end
+    return -1;
+  endfunction
+
+  // First edge of the window without a flit, or -1 where the flits that would show it were killed
+  function automatic int fall_seen(int i);
+    if (i < 0 || !enable_track.seen_new[i]) return -1;
+    return (enable_track.last_old[i] >= 0) ? enable_track.last_old[i] + 1 : enable_track.low[i];
+  endfunction
+
+  // Fill every bank and disable traffic. A core reset of length edges is asserted offset edges
+  // after the edge at which traffic enable falls; a length of 0 gives no reset and measures delay,
+  // the number of edges from the acceptance of the write to the fall.
+  task automatic flush_round(int offset, int length, inout int delay);
+    write_op wop;
+    int request;
+    int fall;
+    int window;
+    int seen;
+    int unsigned entries;
+    bit [31:0] value;
+    bit [31:0] status;
+    bit either;
+    bit legal;
+
+    // Fill the banks, then keep up traffic that leaves them alone
+    send(FLUSH_FILL, BANK_DEPTH);
+    stream_on('{FLUSH_STEADY}, '{1}, 100);
+    wait_cycles(8);
+    entries = banked_entries();
+    if (entries != BANKS * BANK_DEPTH) fail($sformatf("bench: %0d entries in the banks before the disable", entries));
+
+    // Disable at a planned cfg_clk edge, with the reset placed from the measured fall
+    request = cycle + 6;
+    if (!is_cfg_edge(request)) request++;
+    fall = (length > 0) ? request + 2 + delay : -1;
+    if (length > 0) plan_core_reset(fall + offset, length);
+    wop = post_write(ADDR_CTRL, 32'h0);
+    wop.not_before = request;
+    wop.expect_resp = OKAY;
+    while (!wop.accepted) @(posedge clk);
+    if (wop.accept_edge != request + 2) fail($sformatf("bench: disable accepted at edge %0d, not %0d", wop.accept_edge, request + 2));
+    window = disable_window(wop.accept_edge);
+    wait_write(wop);
+    if (wop.abandoned || wop.resp != OKAY) fail("disable across a core reset did not complete");
+    if (length > 0) wait_reset_done();
+    wait_cycles(12);
+    stream_off();
+    wait_quiet();
+
+    // Check the fall against the flits where they show it
+    seen = fall_seen(window);
+    if (length == 0) begin
+      if (seen < 0) abort_run("bench: no flit shows the edge at which traffic enable fell");
+      delay = seen - wop.accept_edge;
+      fall = seen;
+    end else if (seen >= 0 && seen != fall) begin
+      fail($sformatf("traffic enable fell at edge %0d, not at edge %0d as in the run without a reset", seen, fall));
+    end else if (seen < 0 && window >= 0 && enable_track.last_old[window] >= fall) begin
+      fail($sformatf("a header was accepted at edge %0d, after traffic enable fell at edge %0d", enable_track.last_old[window], fall));
+    end
+
+    // Traffic again; the banks must be empty, so nothing from before the reset is drained
+    read_reg(ADDR_STATUS, status, OKAY);
+    if (length > 0 && status[8] !== 1'b1) fail("STATUS bit 8 is not set after a core reset");
+    clear_status();
+    check_reg(ADDR_CTRL, OKAY);
+    set_enable(1'b1);
+    send(FLUSH_AFTER, 12);
+    wait_quiet();
+    for (int k = 0; k < COUNTERS; k++) if (k != FLUSH_DROP_COUNT) check_reg(ADDR_COUNTER + 12'(4 * k), OKAY);
+    read_counter_unchecked(FLUSH_DROP_COUNT, value);
+
+    // The flush's count is due at one fixed edge at most 8 after the fall. Where that edge may lie
+    // after the last edge with rst_n low, the count may be kept or lost; otherwise it is lost.
+    either = length > 0 && offset + length <= 8;
+    if (length == 0) legal = (value == entries);
+    else legal = (value == 0) || (either && value == entries);
+    if (length == 0) begin
+      $display("flush_reset: no reset, fall at edge %0d, FLUSH_DROP_COUNT %0d", fall, value);
+    end else begin
+      $display("flush_reset: core reset of %0d edges at fall+%0d (edge %0d), FLUSH_DROP_COUNT %0d, %s", length, offset,
+               fall + offset, value, either ? $sformatf("0 or %0d allowed", entries) : "0 required");
+      if (value == entries) kept_offsets[length] = {kept_offsets[length], $sformatf(" %0d", offset)};
+    end
+    if (!legal) fail($sformatf("FLUSH_DROP_COUNT reads %0d after the flush of %0d entries", value, entries));
+
+    // Clear the count so that the history holds from here
+    write_reg(ADDR_CLEAR, 32'h1 << FLUSH_DROP_COUNT, 4'hF, OKAY);
+  endtask
+
+  task automatic test_flush_reset();
+    int delay;
+    int lengths [$];
+    bring_up();
+
+    make_profile(FLUSH_FILL, 16'hFFFF, 16'hFFFF);
+    make_profile(FLUSH_STEADY, 16'hFFFF, 16'h0000);
+    make_profile(FLUSH_AFTER, 16'h0F0F, 16'hF0F0);
+    install('{FLUSH_FILL, FLUSH_STEADY, FLUSH_AFTER});
+    set_enable(1'b1);
+
+    // Edge at which a disable takes effect, with no reset
+    delay = 0;
+    flush_round(0, 0, delay);
+    $display("flush_reset: traffic enable falls %0d edges after the disable is accepted", delay);
+
+    // Minimum length, a longer reset, and one that always outlasts the count
+    lengths = '{4, 6, 9};
+    foreach (lengths[i]) begin
+      kept_offsets[lengths[i]] = "";
+      for (int offset = 0; offset <= 10; offset++) flush_round(offset, lengths[i], delay);
+    end
+    foreach (lengths[i]) begin
+      $display("flush_reset: length %0d, count kept at offsets:%s", lengths[i],
+               kept_offsets[lengths[i]] == "" ? " none" : kept_offsets[lengths[i]]);
+    end
+
+    set_enable(1'b0);
+    read_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Run
 
   task automatic finish_run();
@@ -2607,6 +2763,7 @@ module hv_slicer_tb;
       "cfg_reset": test_cfg_reset();
       "min_reset": test_min_reset();
       "restart": test_restart();
+      "flush_reset": test_flush_reset();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -23,6 +23,8 @@ runs=(
     "min_reset_write|x|+test=min_reset +xfer=write"
     "min_reset_swap|x|+test=min_reset +xfer=swap +cfg_phase=1 +seed=6"
     "restart|x|+test=restart +cfg_phase=1 +seed=7"
+    "flush_reset|x|+test=flush_reset"
+    "flush_reset_phase1|x|+test=flush_reset +cfg_phase=1 +seed=8"
     "restart_random1|random:1|+test=restart +seed=11"
     "restart_random2|random:2|+test=restart +cfg_phase=1 +seed=12"
     "restart_random3|random:3|+test=restart +seed=13"
