@@ -2598,6 +2598,74 @@ module hv_slicer_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Pair drops past 2^23, from a deferral word that power-up left with pairs
+
+  task automatic test_pair_count();
+    localparam int CHUNK = 65536;
+    int pid;
+    int pairs;
+    int below;
+    int above;
+    int sent;
+    bit [31:0] mask;
+    bit [31:0] value;
+    bring_up();
+
+    // Choose the unwritten deferral word of the shadow with the most pairs
+    pid = -1;
+    pairs = 0;
+    mask = '0;
+    for (int p = 0; p < PROFILES; p++) begin
+      read_reg(profile_addr(p, 4), value, OKAY);
+      if (!$isunknown(value) && $countones(value[15:0] & value[31:16]) > pairs) begin
+        pid = p;
+        pairs = $countones(value[15:0] & value[31:16]);
+        mask = value;
+      end
+    end
+    if (pid < 0) abort_run("no unwritten deferral word holds a pair; start from memories at ones or at random");
+    $display("pair_count: profile %0d keeps its power-up deferral word %08h, %0d pair drops a header", pid, mask, pairs);
+
+    // Write the slot words only, then make that table active
+    make_profile(pid, 16'h5555, 16'h0000);
+    for (int w = 0; w < 4; w++) write_reg(profile_addr(pid, w), profile_lib[pid][w], 4'hF, OKAY);
+    swap_tables();
+    if (!model.profile_known(model.active, pid)) abort_run("bench: the chosen profile is not known in the active table");
+
+    // One header a cycle until just below 2^23 pair drops, then past it
+    below = ((1 << 23) - 1) / pairs;
+    above = ((1 << 23) + (1 << 16)) / pairs + 1;
+    src_pids = '{pid};
+    src_weights = '{1};
+    set_enable(1'b1);
+    sent = 0;
+    for (int stop = 0; stop < 2; stop++) begin
+      int goal;
+      goal = (stop == 0) ? below : above;
+      while (sent < goal) begin
+        int count;
+        count = (goal - sent < CHUNK) ? goal - sent : CHUNK;
+        burst(count);
+        sent += count;
+
+        // Counter reads in flight, so the headers keep coming
+        void'(post_read(ADDR_COUNTER + 4 * PAIR_DROP_COUNT));
+        void'(post_read(ADDR_COUNTER + 4 * HEADER_COUNT));
+        $display("pair_count: cycle %0d, %0d headers, %0d pair drops", cycle, sent, counters.running[PAIR_DROP_COUNT]);
+      end
+      wait_quiet();
+      read_reg(ADDR_COUNTER + 4 * PAIR_DROP_COUNT, value, OKAY);
+      $display("pair_count: PAIR_DROP_COUNT %0d (%08h) after %0d headers", value, value, sent);
+      if (value != 32'(sent * pairs)) fail($sformatf("PAIR_DROP_COUNT %0d, not %0d", value, sent * pairs));
+      if (value[23] !== (sent * pairs >= (1 << 23))) fail($sformatf("PAIR_DROP_COUNT bit 23 is %0d", value[23]));
+    end
+
+    set_enable(1'b0);
+    read_counters();
+    $display("pair_count: %0d cycles simulated", cycle);
+  endtask
+
+  //--------------------------------------------------------------------------
   // Run
 
   task automatic finish_run();
@@ -2632,7 +2700,7 @@ module hv_slicer_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     if (!$value$plusargs("cfg_phase=%d", cfg_phase)) cfg_phase = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 120000;
+    if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = (test_name == "pair_count") ? 600000 : 120000;
     if (!$value$plusargs("xfer=%s", xfer)) xfer = "write";
     cfg_phase = cfg_phase % 2;
     rng_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
@@ -2764,6 +2832,7 @@ module hv_slicer_tb;
       "min_reset": test_min_reset();
       "restart": test_restart();
       "flush_reset": test_flush_reset();
+      "pair_count": test_pair_count();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
