@@ -153,9 +153,13 @@ signoff-early: $(BUILD)/flow/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
 
 # Simulator runs with random and all-ones starts, and the unit benches
-.PHONY: bench-sim unit-bench
+.PHONY: bench-sim unit-bench long-bench
 bench-sim:
 	tests/run_bench.sh
+
+# PAIR_DROP_COUNT past 2^23, too long for sign-off's bench runs
+long-bench:
+	tests/run_long.sh
 
 unit-bench:
 	tests/run_unit.sh
@@ -169,7 +173,7 @@ ci-flow: place
 
 ci:
 	$(MAKE) -j 3 signoff-function ci-flow bench-sim
-	$(MAKE) unit-bench
+	$(MAKE) unit-bench long-bench
 	@echo "CI PASS"
 
 # Full sign-off
@@ -187,5 +191,5 @@ signoff: layout
 	exit $$status
 
 signoff-own: layout
-	$(MAKE) check-routed check-clocks clock-port-margin scan-shift bus-plan bench-sim unit-bench \
+	$(MAKE) check-routed check-clocks clock-port-margin scan-shift bus-plan bench-sim unit-bench long-bench \
 	    SCAN_NETLIST=$(BUILD)/flow/final.v BUS_PLAN_DB=$(BUILD)/flow/final.odb
