@@ -550,7 +550,11 @@ Let edge r be the first ``clk`` edge at which ``rst_n`` is sampled low.
   accepted at edges r−3 to r−1 give no flit, and ``flit_valid`` is 0 from
   edge r+2 until the flits of headers accepted after the reset.
 * The banks are emptied, the counters are set to 0 and traffic enable is
-  cleared, without counting any drop.
+  cleared, without counting any drop. No event of a header accepted before
+  edge r, and no drop of a flush that began before the reset ended, is counted
+  after the reset, even where its count would have fallen due after ``rst_n``
+  is sampled high again. Each counter then counts only the events of headers
+  accepted after the reset and of flushes that begin after it.
 * The tables, the active table and the other configuration state are kept.
   An AXI access that was accepted before the reset completes exactly once,
   with its normal outcome, except that a counter read returns 0 when it is
