@@ -84,7 +84,6 @@ package hv_bench_pkg;
     int r_edge;
     int r_seen_cfg;
     bit behind_write;
-    bit unchecked;
     bit done;
     bit abandoned;
     int done_edge;
@@ -106,7 +105,6 @@ package hv_bench_pkg;
       r_edge = 0;
       r_seen_cfg = 0;
       behind_write = 1'b0;
-      unchecked = 1'b0;
       done = 1'b0;
       abandoned = 1'b0;
       done_edge = 0;
@@ -1057,7 +1055,6 @@ module hv_slicer_tb;
     if (o.kind == REG_COUNTER) begin
       counter_check_t c;
       if ($isunknown(data)) fail($sformatf("counter %0d reads %h", o.counter, data));
-      if (op.unchecked) return;
       c.k = o.counter;
       c.capture_low = op.ar_edge;
       c.capture_high = n;
@@ -2450,19 +2447,14 @@ module hv_slicer_tb;
   localparam int FLUSH_FILL = 14;
   localparam int FLUSH_STEADY = 15;
   localparam int FLUSH_AFTER = 16;
+  localparam bit [15:0] AFTER_LIVE = 16'h0F0F;
+  localparam int AFTER_HEADERS = 12;
 
-  // Offsets at which the flush's drop count was still read after the reset, by reset length
-  string kept_offsets [int];
-
-  // Counter read that the test judges itself, where the history cannot tell the outcome
-  task automatic read_counter_unchecked(int k, output bit [31:0] value);
-    read_op op;
-    op = post_read(ADDR_COUNTER + 12'(4 * k));
-    op.expect_resp = OKAY;
-    op.unchecked = 1'b1;
-    wait_read(op);
-    value = op.data;
-  endtask
+  function automatic string counter_name(int k);
+    string names [COUNTERS];
+    names = '{"HEADER_COUNT", "DRAIN_COUNT", "FULL_DROP_COUNT", "AGE_DROP_COUNT", "FLUSH_DROP_COUNT", "PAIR_DROP_COUNT"};
+    return names[k];
+  endfunction
 
   function automatic int unsigned banked_entries();
     int unsigned total;
@@ -2495,10 +2487,10 @@ module hv_slicer_tb;
     int window;
     int seen;
     int unsigned entries;
-    bit [31:0] value;
+    bit [31:0] value [COUNTERS];
+    bit [31:0] expected [COUNTERS];
     bit [31:0] status;
-    bit either;
-    bit legal;
+    bit late;
 
     // Fill the banks, then keep up traffic that leaves them alone
     send(FLUSH_FILL, BANK_DEPTH);
@@ -2543,24 +2535,37 @@ module hv_slicer_tb;
     clear_status();
     check_reg(ADDR_CTRL, OKAY);
     set_enable(1'b1);
-    send(FLUSH_AFTER, 12);
+    send(FLUSH_AFTER, AFTER_HEADERS);
     wait_quiet();
-    for (int k = 0; k < COUNTERS; k++) if (k != FLUSH_DROP_COUNT) check_reg(ADDR_COUNTER + 12'(4 * k), OKAY);
-    read_counter_unchecked(FLUSH_DROP_COUNT, value);
 
-    // The flush's count is due at one fixed edge at most 8 after the fall. Where that edge may lie
-    // after the last edge with rst_n low, the count may be kept or lost; otherwise it is lost.
-    either = length > 0 && offset + length <= 8;
-    if (length == 0) legal = (value == entries);
-    else legal = (value == 0) || (either && value == entries);
+    // Read every counter, each also judged against the history
+    late = length > 0 && offset + length <= 8;
+    for (int k = 0; k < COUNTERS; k++) read_reg(ADDR_COUNTER + 12'(4 * k), value[k], OKAY);
+
+    // The flush began before the reset ended, so none of its drops is counted, even where the
+    // count falls due after rst_n is high again. At offset 0 the disable takes effect at the first
+    // edge with rst_n low, which is also before the end of the reset. The other counters hold only
+    // the headers sent since the reset, and each of their deferred containers is drained by the
+    // next one.
     if (length == 0) begin
-      $display("flush_reset: no reset, fall at edge %0d, FLUSH_DROP_COUNT %0d", fall, value);
+      $display("flush_reset: no reset, fall at edge %0d, FLUSH_DROP_COUNT %0d", fall, value[FLUSH_DROP_COUNT]);
+      if (value[FLUSH_DROP_COUNT] != entries) begin
+        fail($sformatf("FLUSH_DROP_COUNT reads %0d after the flush of %0d entries", value[FLUSH_DROP_COUNT], entries));
+      end
     end else begin
-      $display("flush_reset: core reset of %0d edges at fall+%0d (edge %0d), FLUSH_DROP_COUNT %0d, %s", length, offset,
-               fall + offset, value, either ? $sformatf("0 or %0d allowed", entries) : "0 required");
-      if (value == entries) kept_offsets[length] = {kept_offsets[length], $sformatf(" %0d", offset)};
+      foreach (expected[k]) expected[k] = 0;
+      expected[HEADER_COUNT] = AFTER_HEADERS;
+      expected[DRAIN_COUNT] = (AFTER_HEADERS - 1) * $countones(~AFTER_LIVE);
+      $display("flush_reset: core reset of %0d edges at fall+%0d (edge %0d)%s, counters %0d %0d %0d %0d %0d %0d",
+               length, offset, fall + offset, late ? ", flush count may fall due after it" : "", value[0], value[1], value[2],
+               value[3], value[4], value[5]);
+      for (int k = 0; k < COUNTERS; k++) begin
+        if (value[k] != expected[k]) begin
+          fail($sformatf("%s reads %0d after a core reset at fall+%0d of %0d edges, expected %0d", counter_name(k),
+                         value[k], offset, length, expected[k]));
+        end
+      end
     end
-    if (!legal) fail($sformatf("FLUSH_DROP_COUNT reads %0d after the flush of %0d entries", value, entries));
 
     // Clear the count so that the history holds from here
     write_reg(ADDR_CLEAR, 32'h1 << FLUSH_DROP_COUNT, 4'hF, OKAY);
@@ -2573,7 +2578,7 @@ module hv_slicer_tb;
 
     make_profile(FLUSH_FILL, 16'hFFFF, 16'hFFFF);
     make_profile(FLUSH_STEADY, 16'hFFFF, 16'h0000);
-    make_profile(FLUSH_AFTER, 16'h0F0F, 16'hF0F0);
+    make_profile(FLUSH_AFTER, AFTER_LIVE, ~AFTER_LIVE);
     install('{FLUSH_FILL, FLUSH_STEADY, FLUSH_AFTER});
     set_enable(1'b1);
 
@@ -2585,12 +2590,7 @@ module hv_slicer_tb;
     // Minimum length, a longer reset, and one that always outlasts the count
     lengths = '{4, 6, 9};
     foreach (lengths[i]) begin
-      kept_offsets[lengths[i]] = "";
       for (int offset = 0; offset <= 10; offset++) flush_round(offset, lengths[i], delay);
-    end
-    foreach (lengths[i]) begin
-      $display("flush_reset: length %0d, count kept at offsets:%s", lengths[i],
-               kept_offsets[lengths[i]] == "" ? " none" : kept_offsets[lengths[i]]);
     end
 
     set_enable(1'b0);
