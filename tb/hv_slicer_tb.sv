@@ -254,6 +254,7 @@ module hv_slicer_tb;
   logic          scan_en;
   logic [31:0]   scan_in;
   logic [31:0]   scan_out;
+  logic [31:0]   dut_rdata;
 
   hv_slicer dut (
     .clk           (clk),
@@ -278,7 +279,7 @@ module hv_slicer_tb;
     .s_axi_araddr  (s_axi_araddr),
     .s_axi_arvalid (s_axi_arvalid),
     .s_axi_arready (s_axi_arready),
-    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rdata   (dut_rdata),
     .s_axi_rresp   (s_axi_rresp),
     .s_axi_rvalid  (s_axi_rvalid),
     .s_axi_rready  (s_axi_rready),
@@ -286,6 +287,13 @@ module hv_slicer_tb;
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
+
+  // Error injection on the read data, for the runs that must fail. The term is added only while
+  // s_axi_rvalid is 1, so the read data still changes at cfg_clk edges alone, and unknown bits
+  // stay as they are elsewhere.
+  string fault;
+  bit [31:0] fault_rdata_add;
+  assign s_axi_rdata = (s_axi_rvalid === 1'b1 && fault_rdata_add != 0) ? dut_rdata + fault_rdata_add : dut_rdata;
 
   // Run settings
   string test_name;
@@ -2538,9 +2546,14 @@ module hv_slicer_tb;
     send(FLUSH_AFTER, AFTER_HEADERS);
     wait_quiet();
 
-    // Read every counter, each also judged against the history
+    // Read every counter, each also judged against the history. The fault adds the flush's drops
+    // to FLUSH_DROP_COUNT where their count may fall due after the reset.
     late = length > 0 && offset + length <= 8;
-    for (int k = 0; k < COUNTERS; k++) read_reg(ADDR_COUNTER + 12'(4 * k), value[k], OKAY);
+    for (int k = 0; k < COUNTERS; k++) begin
+      if (fault == "flush_count_kept" && late && k == FLUSH_DROP_COUNT) fault_rdata_add = entries;
+      read_reg(ADDR_COUNTER + 12'(4 * k), value[k], OKAY);
+      fault_rdata_add = 0;
+    end
 
     // The flush began before the reset ended, so none of its drops is counted, even where the
     // count falls due after rst_n is high again. At offset 0 the disable takes effect at the first
@@ -2702,10 +2715,16 @@ module hv_slicer_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = (test_name == "pair_count") ? 600000 : 120000;
     if (!$value$plusargs("xfer=%s", xfer)) xfer = "write";
+    if (!$value$plusargs("fault=%s", fault)) fault = "none";
     cfg_phase = cfg_phase % 2;
     rng_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
     if (rng_state == 0) rng_state = 1;
     $display("test %s, seed %0d, cfg_clk phase %0d, clk period %0.3f ns", test_name, seed, cfg_phase, period_ns);
+    fault_rdata_add = 0;
+    if (fault != "none") begin
+      if (fault != "flush_count_kept" || test_name != "flush_reset") abort_run({"bench: no fault ", fault, " in test ", test_name});
+      $display("fault %s injected on the read data", fault);
+    end
 
     // Bench state
     cycle = 0;

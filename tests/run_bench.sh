@@ -66,5 +66,25 @@ for run in "${runs[@]}"; do
     fi
 done
 
-echo "$failed of ${#runs[@]} runs failed"
+# Run flush_reset on a design that keeps the flush's drops across a core reset, which must fail
+log=$out/flush_reset_kept.log
+echo "run flush_reset_kept: +test=flush_reset +fault=flush_count_kept (must fail)"
+"$sim_hook" "$filelist" hv_slicer_tb 1 x "$log" +test=flush_reset +fault=flush_count_kept +period_ns=1
+status=$?
+
+# Pass only where each round with the count due after the reset is caught, and nothing else is
+late=$(grep -sc "flush count may fall due after it" "$log")
+caught=$(grep -scE "^ERROR .*FLUSH_DROP_COUNT reads [1-9][0-9]* after a core reset" "$log")
+other=$(grep -sE "^ERROR cycle" "$log" | grep -cvE "FLUSH_DROP_COUNT reads [1-9][0-9]* after a core reset|counter 4 read [1-9][0-9]* between")
+late=${late:-0}
+caught=${caught:-0}
+if [ $status -ne 0 ] && [ "$(tail -n 1 "$log" 2> /dev/null)" != "BENCH PASS" ] && [ "$late" -gt 0 ] \
+    && [ "$caught" -eq "$late" ] && [ "$other" -eq 0 ]; then
+    echo "PASS flush_reset_kept: the kept count is caught in all $caught rounds"
+else
+    echo "FAIL flush_reset_kept: $caught of $late rounds caught, $other other errors (see $log)"
+    failed=$((failed + 1))
+fi
+
+echo "$failed of $((${#runs[@]} + 1)) runs failed"
 [ $failed -eq 0 ]
