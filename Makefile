@@ -110,6 +110,7 @@ $(BUILD)/eq/synth.pass: $(BUILD)/eq/synth.sha
 
 # Scan shift simulation and bus plan
 include checks.mk
+include handoff.mk
 
 # Netlist of the placed design
 $(BUILD)/flow/4_place.v: $(BUILD)/flow/4_place.odb scripts/write_netlist.tcl
