@@ -92,6 +92,8 @@ $(HANDOFF_DIR)/checks/hv_slicer_%.lib.pass: $(HANDOFF_DIR)/hv_slicer_%.lib scrip
 	    2>&1 | tee $(HANDOFF_LOGS)/check_liberty_$*.log
 	@touch $@
 
+HANDOFF_COMMITTED := $(foreach mode,$(HANDOFF_MODES),hv_slicer_$(mode).sdc) \
+    $(foreach corner,$(HANDOFF_VIEW_CORNERS),hv_slicer_$(corner).lib)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,hv_slicer.v hv_slicer.gds \
     $(foreach corner,$(HANDOFF_VIEW_CORNERS),hv_slicer_$(corner).spef hv_slicer_$(corner).lib) \
     $(foreach mode,$(HANDOFF_MODES),hv_slicer_$(mode).sdc))
@@ -102,11 +104,11 @@ handoff-views: $(HANDOFF_VIEWS) $(foreach corner,$(HANDOFF_VIEW_CORNERS),$(HANDO
 	else \
 	    echo "hv_slicer_SS.spef and hv_slicer_FF.spef differ"; \
 	fi
-	@for mode in $(HANDOFF_MODES); do \
-	    if cmp -s handoff/hv_slicer_$$mode.sdc $(HANDOFF_DIR)/hv_slicer_$$mode.sdc; then \
-	        echo "handoff/hv_slicer_$$mode.sdc is up to date"; \
+	@for view in $(HANDOFF_COMMITTED); do \
+	    if cmp -s handoff/$$view $(HANDOFF_DIR)/$$view; then \
+	        echo "handoff/$$view equals the built one"; \
 	    else \
-	        echo "handoff/hv_slicer_$$mode.sdc differs from the built one"; \
+	        echo "handoff/$$view differs from the built one"; \
 	    fi; \
 	done
 
