@@ -97,6 +97,8 @@ the `signoff` command, which is the project's sign-off.
 | `make synth` | Synthesis to `build/flow/1_synth.v` |
 | `make place`, `make layout` | The layout through global placement, or to GDS |
 | `make signoff` | The layout, the sign-off command and the own checks |
+| `make handoff-views` | Netlist, GDS, parasitics, stand-alone constraints and timing models for the die top, in `build/handoff` |
+| `make handoff-timing`, `make handoff-manifest` | Timing with the stand-alone constraints against `constraints/`, and the list of hand-off files |
 | `tests/run_bench.sh` | Testbench runs in the simulator, with random and all-ones starts |
 
 `build/` may be a link to a folder outside the checkout; each stage is redone
