@@ -170,7 +170,7 @@ Note that the models' setup and hold checks hold the block's clock
 uncertainty and derates, and their clock-to-output arcs do not. A model of
 the SS corner written without those lines gave the same clock-to-output
 times, and setup and hold checks at ``hv_data[5]`` and ``s_axi_wdata[0]``
-19 to 19.7 ps smaller.
+18 to 20 ps smaller.
 
 ``make handoff-timing`` times the final layout with sign-off's parasitics,
 once with ``constraints/`` and once with the stand-alone files, in both modes
