@@ -22,21 +22,22 @@ and sign-off holds each committed view equal to the one just built.
      - Contents
      - Committed
    * - ``hv_slicer.gds``
-     - Layout, with both macros as black boxes (their LEF pins only)
+     - Layout as signed off, with both macros as empty cells
      - no
    * - ``hv_slicer.v``
-     - Final netlist, as signed off
+     - Final netlist as signed off, without tap and filler cells
      - no
    * - ``hv_slicer_SS.spef``, ``hv_slicer_FF.spef``
-     - Parasitics extracted from the routed layout for the slow and the fast
-       corner
+     - Parasitics that the router extracts from the final layout with the
+       platform's rules. ASAP7 has one set of rules, so the two files are
+       equal.
      - no
    * - ``hv_slicer.lef``
      - Abstract: size, pins as placed, the M8 and M9 supply straps as pins,
        obstructions on M1 to M7 with every reserved M7 track left open
      - yes
    * - ``hv_slicer_SS.lib``, ``hv_slicer_FF.lib``
-     - Timing models of the block at the slow and the fast corner
+     - Timing models of the functional mode at the slow and the fast corner
      - yes
    * - ``hv_slicer_func.sdc``, ``hv_slicer_shift.sdc``
      - Stand-alone constraints of the two modes, with the clock references of
@@ -209,10 +210,84 @@ loaded with 10 fF in the block's timing.
      - 500 ps
      - 4,000 ps
 
-The minimum delay outside the block is 0 for every port. The stand-alone
-constraints write the clock references as the mean arrivals above, one set a
-corner, and stop unless you set ``hv_slicer_corner`` to ``SS``, ``TT`` or
-``FF`` before reading them.
+The minimum delay outside the block is 0 for every port.
+
+Stand-alone constraints
+-----------------------
+
+The stand-alone constraints source no other file. Set ``hv_slicer_corner``
+to ``SS``, ``TT`` or ``FF`` before you read one, for example
+``set hv_slicer_corner SS`` ahead of ``read_sdc hv_slicer_func.sdc``. Without
+it, or with another value, the file stops with an error. The block's own
+constraints count each port budget from the register nearest the mean clock
+arrival, which sign-off's helper picks on the routed tree. The stand-alone
+files count from the mean itself, late in setup checks and early in hold
+checks, as a register's arrival is taken under the derates, and their clocks
+are always propagated. The means of the signed-off layout, as the router
+measured them on its own extraction, are these (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` early, late
+     - ``cfg_clk`` early, late
+   * - SS
+     - 238.3, 279.7
+     - 249.5, 287.1
+   * - TT
+     - 176.7, 206.4
+     - 183.2, 209.8
+   * - FF
+     - 142.9, 166.3
+     - 144.9, 165.4
+
+``make handoff-timing`` times the final layout with sign-off's parasitics,
+once with ``constraints/`` and once with the stand-alone files, in both modes
+at SS and FF, and fails if a worst slack moves by more than 2 ps. With
+``constraints/`` the worst setup and hold slacks equal sign-off's. With the
+stand-alone files they moved by at most 1.01 ps, and the worst slacks of the
+paths from and to the ports by at most 1.69 ps, because the mean and the
+register nearest it differ slightly and the router's extraction is not
+sign-off's.
+
+Timing models
+-------------
+
+The timing models are of the functional mode. Each was written in a session
+of its own with only its corner's libraries and parasitics, from the
+functional constraints without a driving cell on ``clk`` and ``cfg_clk``, so
+that the driver's delay stays out of the arcs. Their clock-to-output arcs and
+checks hold the block's own clock tree, which the timer counts only on a
+propagated clock, so propagate your clocks when you time with them. With
+20 ps edges at the inputs and 10 fF on the outputs, the models give these
+times (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - SS
+     - FF
+   * - ``clk`` to ``flit_data[0]``, early and late
+     - 528.6, 551.7
+     - 298.2, 311.2
+   * - ``hv_data[5]`` setup and hold to ``clk``
+     - −22.8, 113.4
+     - −44.8, 92.5
+   * - ``cfg_clk`` to ``s_axi_rdata[0]``, early and late
+     - 425.1, 442.9
+     - 236.8, 244.2
+   * - ``s_axi_wdata[0]`` setup and hold to ``cfg_clk``
+     - −118.1, 192.4
+     - −76.5, 118.7
+
+Note that the models' setup and hold checks hold the block's clock
+uncertainty and derates, and their clock-to-output arcs do not. A model of
+the SS corner written without those lines gave the same clock-to-output
+times, and setup and hold checks at ``hv_data[5]`` and ``s_axi_wdata[0]``
+18 to 20 ps smaller. Do not add the block's uncertainty again at the die for
+paths that end in the block.
 
 Bank macro view
 ---------------
