@@ -48,26 +48,3 @@ bus-plan-negative: $(BUS_PLAN_DB)
 	@mkdir -p $(BUS_PLAN_DIR)
 	$(bus_plan_env) PNR=$(PNR) scripts/bus_plan_negative.sh $< $(BUS_PLAN_DIR)/negative \
 	    2>&1 | tee $(BUS_PLAN_DIR)/bus_plan_negative.log
-
-# Clock-port transition margin
-# The die's clock tree must keep the transition at each clock port within this range (ps),
-# as the integration notes state; the final layout is timed at the four ends of the range.
-CLOCK_TRANSITION_RANGE := 5 60
-CLOCK_MARGIN_DIR := $(BUILD)/clock_margin
-CLOCK_MARGIN_SPEF ?= $(BUILD)/signoff/hv_slicer/parasitics
-
-.PHONY: clock-port-margin clock-port-margin-negative
-clock-port-margin: $(BUILD)/flow/final.odb
-	@mkdir -p $(CLOCK_MARGIN_DIR)
-	FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(BUILD)/flow PNR=$(PNR) scripts/clock_port_margin.sh $< \
-	    $(CLOCK_MARGIN_SPEF) $(CLOCK_MARGIN_DIR)/range $(CLOCK_TRANSITION_RANGE) 2>&1 | tee $(CLOCK_MARGIN_DIR)/range.log
-
-# A 100 ps transition on cfg_clk against 5 ps on clk costs more hold than the layout has at FF.
-clock-port-margin-negative: $(BUILD)/flow/final.odb
-	@mkdir -p $(CLOCK_MARGIN_DIR)
-	if FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(BUILD)/flow PNR=$(PNR) scripts/clock_port_margin.sh $< \
-	    $(CLOCK_MARGIN_SPEF) $(CLOCK_MARGIN_DIR)/negative 5 100 > $(CLOCK_MARGIN_DIR)/negative.log 2>&1; then \
-	    echo "FAIL  the margin check passed a range that has a negative slack"; exit 1; \
-	else \
-	    grep -q "^FAIL  .*hold -" $(CLOCK_MARGIN_DIR)/negative.log && echo "pass  the margin check fails at 5 to 100 ps"; \
-	fi

@@ -158,3 +158,31 @@ handoff-negative: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/hv_slicer_$(mod
     $(HANDOFF_DIR)/hv_slicer_SS.lib $(HANDOFF_TIMING) $(HANDOFF_SIGNOFF)/report.json
 	PYTHON=$(PYTHON) STA=$(STA) scripts/handoff_negative.sh $(HANDOFF_DIR) $(HANDOFF_DIR)/negative \
 	    $(HANDOFF_SLACK_TOLERANCE_PS) $(HANDOFF_SIGNOFF)/report.json 2>&1 | tee $(HANDOFF_LOGS)/negative.log
+
+# Clock-port transition margin
+# The timing runs in OpenROAD, sign-off's timer, with the run-time copies of the sequential
+# libraries that handoff.mk makes, so that registers behind a held clock gate are timed.
+# The die's clock tree must keep the transition at each clock port within this range (ps),
+# as the integration notes state; the final layout is timed at the four ends of the range.
+CLOCK_TRANSITION_RANGE := 5 60
+CLOCK_MARGIN_DIR := $(BUILD)/clock_margin
+CLOCK_MARGIN_SPEF ?= $(BUILD)/signoff/hv_slicer/parasitics
+
+.PHONY: clock-port-margin clock-port-margin-negative
+clock_margin_env = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(BUILD)/flow OPENROAD=$(OPENROAD) \
+    HANDOFF_LIBERTY_DIR=$(HANDOFF_LIBERTY_DIR)
+
+clock-port-margin: $(BUILD)/flow/final.def $(HANDOFF_SEQUENTIAL_LIBS)
+	@mkdir -p $(CLOCK_MARGIN_DIR)
+	$(clock_margin_env) scripts/clock_port_margin.sh $< \
+	    $(CLOCK_MARGIN_SPEF) $(CLOCK_MARGIN_DIR)/range $(CLOCK_TRANSITION_RANGE) 2>&1 | tee $(CLOCK_MARGIN_DIR)/range.log
+
+# A 100 ps transition on cfg_clk against 5 ps on clk costs more hold than the layout has at FF.
+clock-port-margin-negative: $(BUILD)/flow/final.def $(HANDOFF_SEQUENTIAL_LIBS)
+	@mkdir -p $(CLOCK_MARGIN_DIR)
+	if $(clock_margin_env) scripts/clock_port_margin.sh $< \
+	    $(CLOCK_MARGIN_SPEF) $(CLOCK_MARGIN_DIR)/negative 5 100 > $(CLOCK_MARGIN_DIR)/negative.log 2>&1; then \
+	    echo "FAIL  the margin check passed a range that has a negative slack"; exit 1; \
+	else \
+	    grep -q "^FAIL  .*hold -" $(CLOCK_MARGIN_DIR)/negative.log && echo "pass  the margin check fails at 5 to 100 ps"; \
+	fi

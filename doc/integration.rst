@@ -134,7 +134,7 @@ clocks.
 
 The transition at each clock port must stay between 5 and 60 ps at every
 corner. Run r08 timed the final layout at the four ends of that range in both
-modes: no slack goes negative, and the least hold is +1.9 ps at FF, on paths
+modes: no slack goes negative, and the least hold is +1.8 ps at FF, on paths
 from ``clk`` to ``cfg_clk`` with 5 ps at ``clk`` and 60 ps at ``cfg_clk``.
 Include those paths in the die's flat timing, because that margin is thin.
 

@@ -83,9 +83,9 @@ otherwise; area is standard-cell area.
    * - `r08 <r08_clock_port_margin.rst>`_
      - 4b59b45 (layout of r07)
      - timing over clock-port transitions of 5 to 60 ps
-     - +54.1
+     - +54.2
      - 0
-     - +1.9 (``clk`` 5 ps, ``cfg_clk`` 60 ps)
+     - +1.8 (``clk`` 5 ps, ``cfg_clk`` 60 ps)
      - n/a
      - n/a
      - 8,368.7

@@ -1,19 +1,19 @@
 #!/bin/bash
 # Clock-port transition margin
-set -euo pipefail
+set -uo pipefail
 
-# Usage: clock_port_margin.sh LAYOUT_DB SPEF_DIR WORK LOW_PS HIGH_PS
-layout_db=$1
+# Usage: clock_port_margin.sh LAYOUT_DEF SPEF_DIR WORK LOW_PS HIGH_PS
+layout_def=$1
 spef_dir=$2
 work=$3
 low=$4
 high=$5
+rm -rf "$work"
 mkdir -p "$work"
-summary=$work/summary.txt
-: > "$summary"
+pairs="{$low $low} {$low $high} {$high $low} {$high $high}"
 
-# Time every mode and corner at the four ends of the range
-failures=0
+# Time every mode and corner, one session each, side by side
+sessions=()
 for mode in func shift; do
     for corner in SS FF; do
         spef=$spef_dir/$corner.spef
@@ -21,26 +21,36 @@ for mode in func shift; do
             echo "FAIL  no parasitics at $spef"
             exit 1
         fi
+        echo "timing $mode at $corner with clock-port transitions of $low and $high ps"
+        TIME_DEF=$layout_def TIME_SPEF=$spef TIME_CORNER=$corner TIME_SDC=constraints/$mode.sdc \
+            TIME_TRANSITIONS="$pairs" TIME_REPORTS=$work \
+            $OPENROAD -no_init -threads 1 -exit scripts/time_layout.tcl > "$work/${mode}_$corner.log" 2>&1 &
+        sessions+=("$!:$mode $corner")
+    done
+done
+for session in "${sessions[@]}"; do
+    if ! wait "${session%%:*}"; then
+        echo "FAIL  timing of ${session#*:} stopped, see $work"
+        exit 1
+    fi
+done
+
+# Judge the sixteen runs
+failures=0
+summary=$work/summary.txt
+: > "$summary"
+for mode in func shift; do
+    for corner in SS FF; do
         for clk_transition in "$low" "$high"; do
             for cfg_clk_transition in "$low" "$high"; do
                 report=$work/${mode}_${corner}_${clk_transition}_${cfg_clk_transition}.rpt
-                rm -f "$report"
-                echo "timing $mode $corner with clk at $clk_transition ps and cfg_clk at $cfg_clk_transition ps"
-                TIME_DB=$layout_db TIME_SPEF=$spef TIME_CORNER=$corner TIME_SDC=constraints/$mode.sdc \
-                    TIME_CLK_TRANSITION=$clk_transition TIME_CFG_CLK_TRANSITION=$cfg_clk_transition \
-                    TIME_REPORT=$report $PNR -threads 1 -exit scripts/time_layout.tcl > "$report.log" 2>&1 || {
-                    echo "FAIL  timing run stopped, see $report.log"
-                    exit 1
-                }
                 line=$(head -n 1 "$report" 2>/dev/null || true)
                 if ! [[ $line =~ setup\ (-?[0-9.]+)\ ps\ \ hold\ (-?[0-9.]+)\ ps$ ]]; then
                     echo "FAIL  no slack line in $report"
                     exit 1
                 fi
                 echo "$mode $line" >> "$summary"
-                setup=${BASH_REMATCH[1]}
-                hold=${BASH_REMATCH[2]}
-                if [[ $setup == -* || $hold == -* ]]; then
+                if [[ ${BASH_REMATCH[1]} == -* || ${BASH_REMATCH[2]} == -* ]]; then
                     echo "FAIL  $mode $line"
                     failures=$((failures + 1))
                 else
