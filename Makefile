@@ -184,13 +184,16 @@ SIGNOFF_FULL_JOBS ?= 6
 # SIGNOFF_ARGS=--record writes this run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-own
+# The hand-off views are built first, since sign-off holds the committed ones equal to them.
 signoff: layout
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
+	$(MAKE) handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/hv_slicer || status=1; \
 	$(MAKE) signoff-own || status=1; \
 	exit $$status
 
 signoff-own: layout
 	$(MAKE) check-routed check-clocks clock-port-margin scan-shift bus-plan bench-sim unit-bench long-bench \
-	    SCAN_NETLIST=$(BUILD)/flow/final.v BUS_PLAN_DB=$(BUILD)/flow/final.odb
+	    handoff-checks handoff-manifest SCAN_NETLIST=$(BUILD)/flow/final.v BUS_PLAN_DB=$(BUILD)/flow/final.odb
+	$(MAKE) handoff-negatives clock-port-margin-negative bus-plan-negative BUS_PLAN_DB=$(BUILD)/flow/final.odb

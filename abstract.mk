@@ -25,7 +25,9 @@ handoff_env = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(BUILD)/flow
     check-pin-order-negative
 
 # Abstract view
-handoff-abstract: $(HANDOFF_DB) scripts/write_abstract.tcl flow/settings.tcl
+handoff-abstract: $(ABSTRACT_LEF)
+
+$(ABSTRACT_LEF): $(HANDOFF_DB) scripts/write_abstract.tcl flow/settings.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	$(handoff_env) ABSTRACT_DB=$< ABSTRACT_LEF=$(ABSTRACT_LEF) $(PNR) -exit scripts/write_abstract.tcl \
 	    2>&1 | tee $(HANDOFF_DIR)/write_abstract.log
@@ -44,7 +46,9 @@ check-abstract-negative: $(HANDOFF_DB) $(CHECK_ABSTRACT_LEF) scripts/check_abstr
 	    2>&1 | tee $(HANDOFF_DIR)/check_abstract_negative.log
 
 # Pin order table and page
-handoff-pin-order: $(HANDOFF_DB) scripts/write_pin_order.tcl
+handoff-pin-order: $(PIN_ORDER_CSV)
+
+$(PIN_ORDER_CSV): $(HANDOFF_DB) scripts/write_pin_order.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	PIN_ORDER_DB=$< PIN_ORDER_CSV=$(PIN_ORDER_CSV) PIN_ORDER_DOC=$(PIN_ORDER_DOC) \
 	    PIN_ORDER_COMMIT=$$(git describe --always --dirty) $(PNR) -exit scripts/write_pin_order.tcl \

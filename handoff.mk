@@ -148,10 +148,34 @@ handoff-timing: $(HANDOFF_TIMING) $(HANDOFF_SIGNOFF)/report.json scripts/compare
 	$(PYTHON) scripts/compare_slacks.py --results $(HANDOFF_TIMING) --signoff-report $(HANDOFF_SIGNOFF)/report.json \
 	    --tolerance-ps $(HANDOFF_SLACK_TOLERANCE_PS) 2>&1 | tee $(HANDOFF_DIR)/timing/slacks.txt
 
+# Pins of the bank macro that its platform view crowds
+# Closer than M4's end-of-line spacing (0.025 um), no wire can reach them.
+MACRO_VIEW_PINS := $(HANDOFF_DIR)/fakeregfile_128x64_pins.csv
+
+$(MACRO_VIEW_PINS): $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef scripts/macro_view_pins.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/macro_view_pins.py --lef $< --reach 0.025 --out $@
+
+# Every hand-off view
+HANDOFF_ALL := $(HANDOFF_VIEWS) $(ABSTRACT_LEF) $(PIN_ORDER_CSV) $(MACRO_VIEW_PINS)
+
+.PHONY: handoff handoff-checks handoff-negatives
+handoff: handoff-views handoff-abstract handoff-pin-order $(MACRO_VIEW_PINS)
+
+# Checks of the views against the layout, and their negative tests
+handoff-checks: check-abstract check-pin-order handoff-timing
+
+handoff-negatives: check-abstract-negative check-pin-order-negative handoff-negative
+
 # Manifest of the hand-off files
-handoff-manifest: $(HANDOFF_VIEWS) scripts/handoff_manifest.py
+handoff-manifest: $(HANDOFF_ALL) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --layout $(HANDOFF_LAYOUT) --commit "$$(git describe --always --dirty)" \
-	    --out $(HANDOFF_DIR)/MANIFEST.txt $(HANDOFF_VIEWS)
+	    --out $(HANDOFF_DIR)/MANIFEST.txt $(HANDOFF_ALL)
+
+# README picture, scaled down from the full-size picture of the final layout
+.PHONY: readme-picture
+readme-picture: $(HANDOFF_LAYOUT)/pictures/final.png
+	convert $< -resize 1000x -colors 32 doc/layout.png
 
 # Negative tests of the hand-off checks
 handoff-negative: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/hv_slicer_$(mode).sdc) \

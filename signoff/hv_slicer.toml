@@ -52,3 +52,20 @@ to_ns = "workload_to_ns"
 [[rebuilt]]
 committed = "signoff/hv_slicer.sources.toml"
 built = "build/flow/power_sources.toml"
+
+# Hand-off views that the die reads, committed in handoff/ and built by make handoff
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/*.csv"
+built = "build/handoff/*.csv"
