@@ -62,7 +62,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 # Stand-alone constraints of each mode, and those of the timing models
 handoff_arrival_files = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/arrivals/$(1)_$(corner).txt)
 handoff_constraints = $(PYTHON) scripts/handoff_constraints.py --sdc constraints/$(1).sdc --mode $(1) \
-    --arrivals $(call handoff_arrival_files,$(1)) --layout $(HANDOFF_LAYOUT)/final.odb
+    --arrivals $(call handoff_arrival_files,$(1))
 
 $(HANDOFF_DIR)/hv_slicer_%.sdc: constraints/%.sdc $(call handoff_arrival_files,%) scripts/handoff_constraints.py \
     $(HANDOFF_LAYOUT)/final.odb

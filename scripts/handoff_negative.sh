@@ -39,18 +39,18 @@ arrivals=("$handoff"/arrivals/func_SS.txt "$handoff"/arrivals/func_TT.txt "$hand
 # Constraints that source another file cannot stand alone
 sed '/^# Clock uncertainty$/i source constraints/extra.tcl' constraints/func.sdc > "$work/sources_file.sdc"
 expect_failure sources_file $PYTHON scripts/handoff_constraints.py --sdc "$work/sources_file.sdc" --mode func \
-    --arrivals "${arrivals[@]}" --layout "$handoff/hv_slicer.v" --out "$work/sources_file_out.sdc"
+    --arrivals "${arrivals[@]}" --out "$work/sources_file_out.sdc"
 expect_text sources_file "cannot stand alone"
 
 # A budget that counts from a clock the arrivals do not hold
 sed 's/{\*}\$clk_arrival -max 450/{*}$virtual_arrival -max 450/' constraints/func.sdc > "$work/unknown_clock.sdc"
 expect_failure unknown_clock $PYTHON scripts/handoff_constraints.py --sdc "$work/unknown_clock.sdc" --mode func \
-    --arrivals "${arrivals[@]}" --layout "$handoff/hv_slicer.v" --out "$work/unknown_clock_out.sdc"
+    --arrivals "${arrivals[@]}" --out "$work/unknown_clock_out.sdc"
 expect_text unknown_clock "no clock of the block"
 
 # Arrivals of one corner missing
 expect_failure missing_corner $PYTHON scripts/handoff_constraints.py --sdc constraints/func.sdc --mode func \
-    --arrivals "${arrivals[0]}" "${arrivals[2]}" --layout "$handoff/hv_slicer.v" --out "$work/missing_corner_out.sdc"
+    --arrivals "${arrivals[0]}" "${arrivals[2]}" --out "$work/missing_corner_out.sdc"
 expect_text missing_corner "no mean arrival"
 
 # The stand-alone constraints stop without a corner, or with an unknown one, before any command
