@@ -1,10 +1,10 @@
 """DRC window coverage over several draws"""
 
 import argparse
-import collections
 import glob
 import json
 import os
+import statistics
 import sys
 
 import klayout.db as db
@@ -21,27 +21,29 @@ def window_cell(path, die_width, die_height, columns, rows):
     layout.read(path)
     top = layout.top_cell()
 
-    # Each layer that the cut left within one window and its halo votes, by the area of its
-    # extent, for the window that holds its centre. Layers kept whole (the die outline,
-    # straps, cells that reach in from outside) are wider than that, and a layer with only
-    # slivers in the halo has little area.
-    votes = collections.Counter()
+    # The cut keeps the shapes and cells that touch the window and its halo, so nearly all
+    # of them touch the right window, while a neighbouring window misses many. The window
+    # touched by the most shapes and cells, near their middle, is the one judged.
+    boxes = [instance.dbbox() for instance in top.each_inst()]
     for layer in layout.layer_indexes():
-        region = db.Region(top.begin_shapes_rec(layer))
-        if region.is_empty():
-            continue
-        box = region.bbox().to_dtype(layout.dbu)
-        if box.width() > width + 2 * HALO_UM or box.height() > height + 2 * HALO_UM:
-            continue
-        centre = box.center()
-        votes[(int(centre.x / width), int(centre.y / height))] += box.area()
-    if not votes:
-        raise ValueError(f"{path}: no layer lies within one window, so the window cannot be placed")
-    (column, row), count = votes.most_common(1)[0]
-    if count < 0.6 * sum(votes.values()):
-        raise ValueError(f"{path}: the layers disagree on the window: {dict(votes)}")
-    if not (0 <= column < columns and 0 <= row < rows):
-        raise ValueError(f"{path}: window {column}, {row} lies outside the die")
+        boxes.extend(shape.dbbox() for shape in top.shapes(layer).each())
+    if not boxes:
+        raise ValueError(f"{path}: the window holds nothing, so it cannot be placed")
+    middle_column = int(statistics.median(box.center().x for box in boxes) / width)
+    middle_row = int(statistics.median(box.center().y for box in boxes) / height)
+    candidates = []
+    for column in range(max(middle_column - 2, 0), min(middle_column + 3, columns)):
+        for row in range(max(middle_row - 2, 0), min(middle_row + 3, rows)):
+            window = db.DBox(column * width, row * height, (column + 1) * width, (row + 1) * height)
+            reach = window.enlarged(HALO_UM, HALO_UM)
+            touching = sum(1 for box in boxes if box.overlaps(reach))
+            candidates.append((touching / len(boxes), column, row))
+    candidates.sort(reverse=True)
+    held, column, row = candidates[0]
+    runner_up = candidates[1][0] if len(candidates) > 1 else 0.0
+    if held < 0.95 or runner_up > held - 0.1:
+        raise ValueError(f"{path}: no one window is touched by every shape: {held:.1%} in {column}, {row}, "
+                         f"{runner_up:.1%} in the next")
     return column, row
 
 
@@ -62,7 +64,7 @@ def main():
         with open(report_path) as handle:
             report = json.load(handle)
         check = report["checks"]["drc"]
-        if check["status"] != "pass":
+        if check["status"] not in ("pass", "fail"):
             print(f"FAIL  {draw}: drc status {check['status']}")
             return 1
         windows = sorted(glob.glob(os.path.join(draw, "drc", "window*.gds")))
@@ -78,9 +80,10 @@ def main():
         new = cells - covered
         covered |= cells
         markers = report["figures"].get("drc_violations")
-        print(f"{draw}: {len(cells)} windows, {len(new)} new, {len(covered)} of {total} covered, "
-              f"{markers} markers judged")
-        record[draw] = {"windows": sorted(cells), "markers": markers,
+        failed = [item["name"] for item in check["items"] if item["status"] != "pass"]
+        print(f"{draw}: drc {check['status']}, {len(cells)} windows, {len(new)} new, {len(covered)} of {total} "
+              f"covered, {markers} markers judged{' in ' + ', '.join(failed) if failed else ''}")
+        record[draw] = {"windows": sorted(cells), "markers": markers, "status": check["status"], "failed": failed,
                         "stock_markers": report["figures"].get("drc_stock_markers")}
 
     uncovered = sorted(set((c, r) for c in range(columns) for r in range(rows)) - covered)
