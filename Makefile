@@ -193,7 +193,8 @@ signoff: layout
 	$(MAKE) signoff-own || status=1; \
 	exit $$status
 
+# The manifest comes first, while the checkout is as committed: the bus plan is written into doc/.
 signoff-own: layout
-	$(MAKE) check-routed check-clocks clock-port-margin scan-shift bus-plan bench-sim unit-bench long-bench \
-	    handoff-checks handoff-manifest SCAN_NETLIST=$(BUILD)/flow/final.v BUS_PLAN_DB=$(BUILD)/flow/final.odb
+	$(MAKE) handoff-manifest check-routed check-clocks clock-port-margin scan-shift bus-plan bench-sim unit-bench \
+	    long-bench handoff-checks SCAN_NETLIST=$(BUILD)/flow/final.v BUS_PLAN_DB=$(BUILD)/flow/final.odb
 	$(MAKE) handoff-negatives clock-port-margin-negative bus-plan-negative BUS_PLAN_DB=$(BUILD)/flow/final.odb

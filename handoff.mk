@@ -169,7 +169,8 @@ handoff-negatives: check-abstract-negative check-pin-order-negative handoff-nega
 
 # Manifest of the hand-off files
 handoff-manifest: $(HANDOFF_ALL) scripts/handoff_manifest.py
-	$(PYTHON) scripts/handoff_manifest.py --layout $(HANDOFF_LAYOUT) --commit "$$(git describe --always --dirty)" \
+	$(PYTHON) scripts/handoff_manifest.py --layout $(HANDOFF_LAYOUT) --commit "$$(git describe --always)" \
+	    --changed "$$(git status --porcelain --untracked-files=no | awk '{print $$2}' | tr '\n' ' ')" \
 	    --out $(HANDOFF_DIR)/MANIFEST.txt $(HANDOFF_ALL)
 
 # README picture, scaled down from the full-size picture of the final layout
