@@ -52,13 +52,35 @@ def main():
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"))
     parser.add_argument("--json", help="write the windows of each draw here")
-    parser.add_argument("draws", nargs="+", help="sign-off output folders of drc runs")
+    parser.add_argument("--earlier", help="windows of draws on an earlier layout, as --json wrote them")
+    parser.add_argument("--changed", help="windows that differ from that layout, from drc_layout_change.py")
+    parser.add_argument("draws", nargs="*", help="sign-off output folders of drc runs on this layout")
     args = parser.parse_args()
     columns, rows = args.grid
     total = columns * rows
 
     covered = set()
     record = {}
+
+    # Windows judged on an earlier layout count where this one is the same
+    if bool(args.earlier) != bool(args.changed):
+        print("FAIL  --earlier and --changed go together")
+        return 1
+    if args.earlier:
+        with open(args.earlier) as handle:
+            earlier = json.load(handle)["draws"]
+        with open(args.changed) as handle:
+            changed = {tuple(window) for window in json.load(handle)["changed"]}
+        for draw, result in earlier.items():
+            kept = {tuple(window) for window in result["windows"]} - changed
+            covered |= kept
+            print(f"{draw} (earlier layout): drc {result['status']}, {len(result['windows'])} windows, "
+                  f"{len(kept)} unchanged since, {result['markers']} markers judged")
+        print(f"{len(covered)} of {total} windows judged on the earlier layout and unchanged since; "
+              f"{len(changed)} windows changed: {sorted(changed)}")
+    if not args.draws and not args.earlier:
+        print("FAIL  no draw given")
+        return 1
     for draw in args.draws:
         report_path = os.path.join(draw, "report.json")
         with open(report_path) as handle:
