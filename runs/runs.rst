@@ -89,3 +89,21 @@ otherwise; area is standard-cell area.
      - n/a
      - n/a
      - 8,368.7
+   * - `r09 <r09_drc_draws.rst>`_
+     - 0a966ff (layout of r07)
+     - DRC, 20 further draws
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1 (V0.M1.AUX.3, seed 12)
+     - 8,368.7
+   * - `r10 <r10_release_signoff.rst>`_
+     - 24c50c0
+     - sign-off with ``--release``, PASS
+     - +54.2
+     - 0
+     - +7.1
+     - 3 (7_groute)
+     - 0 (routing and deck)
+     - 8,368.7
