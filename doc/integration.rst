@@ -95,7 +95,7 @@ and an M9 strap of the rail cross (60 points in all, listed in
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run r07, TT)
+   * - Figure (run r10, TT)
      - Value
    * - Power on the testbench's sustained workload at 1.0 GHz
      - 178.3 mW, of which 134.3 mW in the macros (estimate)
@@ -133,15 +133,16 @@ that bound and for none beyond it. There are no synchronizers between the
 clocks.
 
 The transition at each clock port must stay between 5 and 60 ps at every
-corner. Run r08 timed the final layout at the four ends of that range in both
-modes: no slack goes negative, and the least hold is +1.8 ps at FF, on paths
-from ``clk`` to ``cfg_clk`` with 5 ps at ``clk`` and 60 ps at ``cfg_clk``.
-Include those paths in the die's flat timing, because that margin is thin.
+corner. Run r10 timed the release layout at the four ends of that range in
+both modes (``make clock-port-margin``): no slack goes negative, the least
+setup is +54.2 ps at SS, and the least hold is +1.9 ps at FF, on paths from
+``clk`` to ``cfg_clk`` with 5 ps at ``clk`` and 60 ps at ``cfg_clk``. Include
+those paths in the die's flat timing, because that margin is thin.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mean clock arrival at the registers (run r07)
+   * - Mean clock arrival at the registers (run r10)
      - SS
      - TT
      - FF
@@ -223,7 +224,7 @@ constraints count each port budget from the register nearest the mean clock
 arrival, which sign-off's helper picks on the routed tree. The stand-alone
 files count from the mean itself, late in setup checks and early in hold
 checks, as a register's arrival is taken under the derates, and their clocks
-are always propagated. The means of the signed-off layout, as the router
+are always propagated. The means of the release layout, as the router
 measured them on its own extraction, are these (ps):
 
 .. list-table::
@@ -245,11 +246,11 @@ measured them on its own extraction, are these (ps):
 ``make handoff-timing`` times the final layout with sign-off's parasitics,
 once with ``constraints/`` and once with the stand-alone files, in both modes
 at SS and FF, and fails if a worst slack moves by more than 2 ps. With
-``constraints/`` the worst setup and hold slacks equal sign-off's. With the
-stand-alone files they moved by at most 1.01 ps, and the worst slacks of the
-paths from and to the ports by at most 1.69 ps, because the mean and the
-register nearest it differ slightly and the router's extraction is not
-sign-off's.
+``constraints/`` the worst setup and hold slacks equal sign-off's. On the
+release layout (run r10) the stand-alone files moved them by at most 0.43 ps,
+and the worst slacks of the paths from and to the ports by at most 1.72 ps,
+because the mean and the register nearest it differ slightly and the
+router's extraction is not sign-off's.
 
 Timing models
 -------------
