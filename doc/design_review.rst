@@ -6,7 +6,8 @@ area and pin counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards. Each
 finding below has a failing case, its severity, the fix (or the reason for
 none) and the test or run that covers it. A second reading of the plan added
-R17 to R19, and the first layout added R20. Test names are the testbench's
+R17 to R19, the first layout added R20, and a reading of the signed-off
+block for its hand-off to the die added R21 to R27. Test names are the testbench's
 runs (``+test=NAME``); run names are the records in ``runs/``.
 
 .. list-table::
@@ -161,3 +162,71 @@ runs (``+test=NAME``); run names are the records in ``runs/``.
      - Both macro rows on the south edge, the bit bands above both rows,
        metadata and header pins below the bands.
      - Runs r02 and r03: global-route overflow from 1,601 to 2 tracks.
+   * - R21
+     - The outline fixed at RTL freeze is not in the limits, so a later
+       layout could change the die and still sign off; the planned size
+       (50,000 cells) was never corrected to the synthesis (about 36,000).
+     - medium
+     - The specification's limits hold the die area within 2% of
+       32,259.8 um2 and a planned count of 72,000 cells; the plan states
+       the corrected size.
+     - Sign-off ``goals`` and ``size``.
+   * - R22
+     - On the die each clock port is driven by the die's tree, not by a
+       ``BUFx4``. With 5 ps at ``clk`` and 100 ps at ``cfg_clk``, hold from
+       ``clk`` to ``cfg_clk`` at FF is −1.5 ps.
+     - high
+     - The integration notes hold each clock port's transition to 5 to
+       60 ps; the final layout is timed at the four ends of that range
+       (least hold +1.8 ps at FF).
+     - ``make clock-port-margin`` (run r08) and its negative test at 5 to
+       100 ps.
+   * - R23
+     - Four mutants survive the testbench: the core reset of the flush-count
+       pipeline register, bit 23 of ``PAIR_DROP_COUNT``, a profile macro's
+       chip enable stuck at 1 and bit 0 of bank 10's drained index. No test
+       shows the counters wrapping at 2\ :sup:`32`.
+     - medium
+     - A run that drives ``PAIR_DROP_COUNT`` past 2\ :sup:`23` at 16 pair
+       drops a cycle; a unit bench that loads each counter near 2\ :sup:`32`
+       and counts through the wrap; a run that sweeps a core reset across a
+       flush in flight. The flush-count mutant needs a core reset of one
+       edge to show, below the specification's minimum of four, and the
+       other two change no output; those three stay listed.
+     - ``make long-bench`` (``pair_count``), the ``event_counters_tb``
+       unit runs and the ``flush_reset`` runs of ``tests/run_bench.sh``.
+   * - R24
+     - Sign-off's DRC judges a sample of the die's windows on each draw, and
+       four draws covered at most 284 of 352. A further draw found a
+       V0.M1.AUX.3 marker: a router M1 jog across a pin's M1 arm over a V0.
+     - high
+     - Further draws, with the windows of each draw placed on the die's grid
+       from its window files; the final stage routes again every net whose
+       M1 wire crosses a pin's M1 shape at right angles.
+     - Runs r09 and r11: every draw, its windows and its markers.
+   * - R25
+     - The bus plan gave the profile macros' read data as a 245 um bus with
+       no repeaters, because its trace stopped at the table multiplexer, and
+       its slacks were timed without the extracted wires.
+     - medium
+     - The bus plan traces every bit through all branches to its stations,
+       gives the read selects their own rows, counts every repeater between
+       stations and times with the extracted wires.
+     - ``make bus-plan`` on the final layout and ``make bus-plan-negative``.
+   * - R26
+     - CI's install check and the Makefile named the four tools and their
+       version variables, so a change of tools touched files outside
+       ``tools/``.
+     - low
+     - The tool list and the stage stamps' version strings live in
+       ``tools/tools.mk``.
+     - CI (``make tools-installed``).
+   * - R27
+     - The 18 macros have no bypass, so the logic fed by their read data
+       cannot be controlled in scan capture, and no fault coverage is
+       measured.
+     - low
+     - None: every flop is on a chain, and memory test is not among the
+       requirements. Listed in the README's known weaknesses.
+     - Scan shift simulation through all 32 chains (chains only).
+
