@@ -107,3 +107,12 @@ otherwise; area is standard-cell area.
      - 3 (7_groute)
      - 0 (routing and deck)
      - 8,368.7
+   * - `r11 <r11_drc_release_layout.rst>`_
+     - 24c50c0 (layout of r10)
+     - DRC, 6 draws; 270 of 352 windows judged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 8,368.7
