@@ -116,3 +116,12 @@ otherwise; area is standard-cell area.
      - n/a
      - 0
      - 8,368.7
+   * - `r12 <r12_release.rst>`_
+     - bb158e4 (layout of r10)
+     - sign-off with ``--release``, PASS; release 1.0
+     - +54.2
+     - 0
+     - +7.1
+     - 3 (7_groute)
+     - 0 (routing and deck)
+     - 8,368.7

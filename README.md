@@ -10,19 +10,19 @@ that a later profile leaves free. Software writes the profiles and reads the
 event counters over AXI4-Lite at 500 MHz. The block is flat ASAP7 with 18 SRAM
 macros, built once and placed sixteen times on the die.
 
-The block is prepared for **release 1.0** (see
-[doc/release_notes.rst](doc/release_notes.rst)); run r12 makes the release.
+The block is at **release 1.0**, commit bb158e4 (run r12; see
+[doc/release_notes.rst](doc/release_notes.rst)).
 
 ![Routed layout](doc/layout.png)
 
 ## Targets and results
 
-Figures come from run r10: `make signoff SIGNOFF_ARGS=--release` on a clean
-checkout of commit 24c50c0 with an empty home folder. The design is **signed
-off**: the sign-off command's verdict is `SIGNOFF PASS hv_slicer: 29 passed;
-not applicable: lock, frozen, antenna, levels, faults` (the clone stood where
-no locked limits were found, so `lock` compared nothing), and every own check
-on the final layout passed. The run
+Figures come from run r12: `make signoff SIGNOFF_ARGS=--release` on a clean
+checkout of commit bb158e4 with an empty home folder, on the layout first
+built by run r10 (commit 24c50c0; later commits changed no input of the layout). The
+design is **signed off**: the sign-off command's verdict is `SIGNOFF PASS
+hv_slicer: 30 passed; not applicable: frozen, antenna, levels, faults`, and
+every own check on the final layout passed. The run
 records are in [runs/](runs/runs.rst).
 
 | Target (specification) | Result | Source |
@@ -52,8 +52,9 @@ Limits of these figures, as the sign-off command reports them:
 - `drc` runs the deck on a sample of 71 of the die's 352 windows a draw.
   Run r09 ran 20 further draws on the layout before the M1 crossing repair;
   one of them found a V0.M1.AUX.3 marker, which the final stage now repairs
-  by class. The windows judged on the release layout, or unchanged since an
-  earlier draw, are recorded in run r11. Markers in the rules that the kit's
+  by class. Run r11 drew again on the release layout: 270 of the 352 windows
+  are judged on it or unchanged since an earlier draw, all with 0 markers;
+  82 were never drawn, 73 of them over the macros. Markers in the rules that the kit's
   own blocks break too are not judged.
 - `lvs`: the kit has no LVS deck, so the GDS's metal and vias were traced to
   the cells' pins and no device was extracted.
@@ -97,7 +98,7 @@ Closed:
   timing with the stand-alone constraints, and the simulator, unit and long
   benches. Each is seen to fail on bad inputs by its negative test
   (`*-negative` targets and the unit and bench runs that must fail).
-- CI (`make ci`, about 4 minutes): sign-off's lock, design, bench, coverage
+- CI (`make ci`, 2 minutes 49 seconds on commit bb158e4): sign-off's lock, design, bench, coverage
   and mutants checks, the flow through global placement with its own checks,
   equivalence of the placed netlist, the early sign-off run, the scan shift
   simulation and the simulator, unit and long benches.
@@ -164,6 +165,9 @@ when the content of its inputs changes.
   the edge at which the write takes effect, so for a write whose response
   comes after the second edge with `rst_n` high again it accepts either
   outcome and checks that the headers agree with the CTRL value read back.
+- DRC over the whole die is not reached: sign-off's draws seldom fall on the
+  windows over the macros, and 82 of 352 windows were never judged (run r11,
+  `runs/drc/r11_windows.json`), one of them touched by the M1 crossing repair.
 - The least hold margin over the clock-port transition range is small
   (+1.9 ps at FF, from `clk` to `cfg_clk`); the integration notes ask
   the die's flat timing to include those paths.
