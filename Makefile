@@ -5,8 +5,31 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := synth
 
-# Design
+# Grade
+# The released grade runs clk at 1.0 GHz and builds in build/. GRADE=1g2 builds the 1.2 GHz
+# grade from the same RTL in build/1g2, with its own period, layout settings, sign-off name
+# and hand-off views; the targets that end in -1g2 do the same.
+GRADE ?= 1g0
+ifeq ($(GRADE),1g0)
 BUILD ?= build
+SIGNOFF_NAME := hv_slicer
+HANDOFF_COMMITTED := handoff
+override CLK_PERIOD_PS :=
+override FLOW_GRADE :=
+unexport CLK_PERIOD_PS FLOW_GRADE
+else ifeq ($(GRADE),1g2)
+BUILD ?= build/1g2
+SIGNOFF_NAME := hv_slicer-1g2
+HANDOFF_COMMITTED := handoff/1g2
+export CLK_PERIOD_PS := 833.3
+export FLOW_GRADE := 1g2
+else
+$(error GRADE is 1g0 or 1g2, not $(GRADE))
+endif
+SIGNOFF_DEFINES := -D grade=$(GRADE)
+GRADE_STAMP := grade $(GRADE) $(CLK_PERIOD_PS)
+
+# Design
 TOP := hv_slicer
 DESIGN := design.json
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
@@ -56,7 +79,7 @@ synth_command = $(SYNTH_RUN) top=$(TOP) files="$(RTL)" sdc=$(SDC_FUNC) libs="$(S
 synth: $(BUILD)/flow/1_synth.v $(BUILD)/flow/1_synth.stat
 
 $(BUILD)/synth/1_synth.sha: FORCE
-	@$(call content_stamp,$@,$(SYNTH_INPUTS),$(synth_command) $(SYNTH_STAMP))
+	@$(call content_stamp,$@,$(SYNTH_INPUTS),$(synth_command) $(SYNTH_STAMP) $(GRADE_STAMP))
 
 $(BUILD)/flow/1_synth.v $(BUILD)/flow/1_synth.stat &: $(BUILD)/synth/1_synth.sha
 	@mkdir -p $(BUILD)/flow $(BUILD)/synth
@@ -148,10 +171,10 @@ CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: signoff-function signoff-early
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
 
 signoff-early: $(BUILD)/flow/4_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
 
 # Simulator runs with random and all-ones starts, and the unit benches
 .PHONY: bench-sim unit-bench long-bench
@@ -189,7 +212,7 @@ signoff: layout
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(MAKE) handoff || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/hv_slicer || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME) || status=1; \
 	$(MAKE) signoff-own || status=1; \
 	exit $$status
 

@@ -3,8 +3,17 @@
 # Units are ps and fF, as in the cell libraries.
 
 # Clocks
-create_clock -name clk -period 1000 -waveform {0 500} [get_ports clk]
-create_clock -name cfg_clk -period 2000 -waveform {0 1000} [get_ports cfg_clk]
+# clk runs at 1.0 GHz in the released grade and at 1.2 GHz (833.3 ps) in the faster one, whose
+# builds set CLK_PERIOD_PS in the environment. cfg_clk is clk divided by two outside the block.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set clk_period $::env(CLK_PERIOD_PS)
+} else {
+    set clk_period 1000
+}
+set cfg_clk_period [expr {2 * $clk_period}]
+create_clock -name clk -period $clk_period -waveform [list 0 [expr {$clk_period / 2.0}]] [get_ports clk]
+create_clock -name cfg_clk -period $cfg_clk_period -waveform [list 0 [expr {$cfg_clk_period / 2.0}]] \
+    [get_ports cfg_clk]
 
 # Propagate clocks once the tree is built
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -28,7 +28,8 @@ FLOW_PLATFORM_FILES := $(wildcard \
     $(FLOW_PLATFORM)/rcx_patterns.rules \
     $(FLOW_PLATFORM)/openRoad/make_tracks.tcl)
 FLOW_VIEWS := $(FLOW_DIR)/views/fakeregfile_128x64.lef
-FLOW_COMMON := flow/settings.tcl flow/load.tcl $(FLOW_SDC) $(FLOW_PLATFORM_FILES) $(FLOW_VIEWS)
+FLOW_GRADE_SETTINGS := $(if $(FLOW_GRADE),flow/grade_$(FLOW_GRADE).tcl)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(FLOW_SDC) $(FLOW_PLATFORM_FILES) $(FLOW_VIEWS) $(FLOW_GRADE_SETTINGS)
 
 flow_env = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_DIR)/1_synth.v \
     FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS)
@@ -61,7 +62,7 @@ endif
 
 define flow_stage
 $(FLOW_DIR)/$(1).sha: $(filter %.v %.odb,$($(1)_inputs)) $(FLOW_VIEWS) FORCE
-	@$$(call content_stamp,$$@,$$($(1)_inputs) $$(FLOW_COMMON),$$(PNR_STAMP) $$(FLOW_THREADS))
+	@$$(call content_stamp,$$@,$$($(1)_inputs) $$(FLOW_COMMON),$$(PNR_STAMP) $$(FLOW_THREADS) $$(GRADE_STAMP))
 
 $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def &: $(FLOW_DIR)/$(1).sha
 	@mkdir -p $(FLOW_DIR)/logs
@@ -76,7 +77,7 @@ final_inputs := $(FLOW_DIR)/9_repair.odb flow/10_final.tcl
 FINAL_VIEWS := $(addprefix $(FLOW_DIR)/final.,odb def v) $(FLOW_DIR)/final_physical.v
 
 $(FLOW_DIR)/final.sha: $(FLOW_DIR)/9_repair.odb $(FLOW_VIEWS) FORCE
-	@$(call content_stamp,$@,$(final_inputs) $(FLOW_COMMON),$(PNR_STAMP) $(FLOW_THREADS))
+	@$(call content_stamp,$@,$(final_inputs) $(FLOW_COMMON),$(PNR_STAMP) $(FLOW_THREADS) $(GRADE_STAMP))
 
 $(FINAL_VIEWS) &: $(FLOW_DIR)/final.sha
 	@mkdir -p $(FLOW_DIR)/logs

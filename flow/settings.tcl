@@ -151,3 +151,8 @@ set groute_overflow_limit 5
 # Fill
 # Decap cells carry M1 shapes that can meet routed wires, so only fillers go in after routing.
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Settings of a faster grade, which override those above
+if {[info exists ::env(FLOW_GRADE)]} {
+  source [file join [file dirname [info script]] grade_$::env(FLOW_GRADE).tcl]
+}
