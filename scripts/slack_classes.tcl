@@ -16,17 +16,19 @@ if {[info exists ::env(CLASSES_DB)]} {
   read_def $::env(CLASSES_DEF)
 }
 if {[info exists ::env(CLASSES_SPEF)]} {
-  read_spef $::env(CLASSES_SPEF)
+  set spef_file $::env(CLASSES_SPEF)
 } else {
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  estimate_parasitics -global_routing
+  # Extract the routed wires with the platform's rules
+  # The timer reads the extraction only from a SPEF file.
+  set spef_file [file rootname $report_file].spef
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $spef_file
 }
+read_spef $spef_file
 set ::clock_tree_built 1
 read_sdc $::env(CLASSES_SDC)
 set_operating_conditions -analysis_type on_chip_variation
-if {[info exists ::env(CLASSES_SPEF)]} {
-  read_spef $::env(CLASSES_SPEF)
-}
+read_spef $spef_file
 
 # Name a path end by its register or port, with bit indices dropped
 proc class_name {pin} {
