@@ -13,14 +13,20 @@ GRADE ?= 1g0
 ifeq ($(GRADE),1g0)
 BUILD ?= build
 SIGNOFF_NAME := hv_slicer
-HANDOFF_COMMITTED := handoff
+HANDOFF_COMMITTED_DIR := handoff
+BUS_PLAN_PAGE := doc/bus_plan.rst
+README_PICTURE := doc/layout.png
 override CLK_PERIOD_PS :=
 override FLOW_GRADE :=
 unexport CLK_PERIOD_PS FLOW_GRADE
 else ifeq ($(GRADE),1g2)
 BUILD ?= build/1g2
 SIGNOFF_NAME := hv_slicer-1g2
-HANDOFF_COMMITTED := handoff/1g2
+HANDOFF_COMMITTED_DIR := handoff/1g2
+BUS_PLAN_PAGE := doc/bus_plan_1g2.rst
+BUS_PLAN_TITLE := Bus plan of the 1.2 GHz grade
+BUS_PLAN_TARGET := bus-plan-1g2
+README_PICTURE := doc/layout_1g2.png
 export CLK_PERIOD_PS := 833.3
 export FLOW_GRADE := 1g2
 else
@@ -213,11 +219,33 @@ signoff: layout
 	status=0; \
 	$(MAKE) handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME) || status=1; \
+	$(if $(filter 1g2,$(GRADE)),$(MAKE) signoff-ir || status=1;) \
 	$(MAKE) signoff-own || status=1; \
 	exit $$status
 
-# The manifest comes first, while the checkout is as committed: the bus plan is written into doc/.
+# Supply drop of the 1.2 GHz grade with the macro power scaled to its clock
+# The main run adds the specification's 2.0 and 4.0 mW to each macro; this run of the ir
+# check alone adds 2.4 and 4.8 mW, and must pass too.
+IR_CONFIG := signoff/hv_slicer-1g2-ir.toml
+.PHONY: signoff-ir
+signoff-ir: layout
+	@mkdir -p $(BUILD)/signoff
+	signoff run $(IR_CONFIG) --only ir -j $(SIGNOFF_FULL_JOBS) --out $(BUILD)/signoff/hv_slicer-1g2-ir \
+	    2>&1 | tee $(BUILD)/signoff/hv_slicer-1g2-ir.log
+	@grep -q "^PASS  ir " $(BUILD)/signoff/hv_slicer-1g2-ir.log || { echo "FAIL  the drop at the grade's macro power"; exit 1; }
+
+# Generated pages go into the build folder, so a sign-off run leaves the checkout as it is.
 signoff-own: layout
 	$(MAKE) handoff-manifest check-routed check-clocks clock-port-margin scan-shift bus-plan bench-sim unit-bench \
 	    long-bench handoff-checks SCAN_NETLIST=$(BUILD)/flow/final.v BUS_PLAN_DB=$(BUILD)/flow/final.odb
-	$(MAKE) handoff-negatives clock-port-margin-negative bus-plan-negative BUS_PLAN_DB=$(BUILD)/flow/final.odb
+	$(MAKE) check-pages
+	$(MAKE) handoff-negatives clock-port-margin-negative bus-plan-negative check-pages-negative \
+	    BUS_PLAN_DB=$(BUILD)/flow/final.odb
+
+# Targets of the 1.2 GHz grade
+GRADE_TARGETS := synth layout signoff signoff-own signoff-ir handoff handoff-checks handoff-negatives bus-plan \
+    check-routed check-clocks check-floorplan check-floorplan-negative clock-port-margin scan-shift \
+    check-pages release-pages readme-picture
+.PHONY: $(addsuffix -1g2,$(GRADE_TARGETS))
+$(addsuffix -1g2,$(GRADE_TARGETS)):
+	$(MAKE) GRADE=1g2 $(@:-1g2=)

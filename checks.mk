@@ -32,11 +32,16 @@ scan-shift-negative: $(SCAN_NETLIST)
 # BUS_PLAN_DB selects the checkpoint, for example the routed one once it is built.
 BUS_PLAN_DB ?= $(BUILD)/flow/5_groute.odb
 BUS_PLAN_SDC ?= constraints/func.sdc
-BUS_PLAN_DOC := doc/bus_plan.rst
 BUS_PLAN_DIR := $(BUILD)/busplan
 BUS_PLAN_THREADS := 4
+# The page is written into the build folder; make release-pages copies it to BUS_PLAN_PAGE.
+BUS_PLAN_DOC := $(BUS_PLAN_DIR)/bus_plan.rst
+BUS_PLAN_PAGE ?= doc/bus_plan.rst
+BUS_PLAN_TITLE ?= Bus plan
+BUS_PLAN_TARGET ?= bus-plan
 bus_plan_env = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(BUILD)/flow BUS_PLAN_SDC=$(BUS_PLAN_SDC) \
-    BUS_PLAN_COMMIT=$$(git describe --always --dirty) BUS_PLAN_THREADS=$(BUS_PLAN_THREADS)
+    BUS_PLAN_COMMIT=$$(git describe --always --dirty) BUS_PLAN_THREADS=$(BUS_PLAN_THREADS) \
+    BUS_PLAN_TITLE="$(BUS_PLAN_TITLE)" BUS_PLAN_TARGET=$(BUS_PLAN_TARGET)
 
 .PHONY: bus-plan bus-plan-negative
 bus-plan: $(BUS_PLAN_DB)

@@ -12,7 +12,7 @@ endif
 # it is missing or out of date. HANDOFF_LAYOUT and HANDOFF_SIGNOFF select another signed-off
 # build instead, for example make handoff-views HANDOFF_LAYOUT=/path/to/build/flow.
 HANDOFF_LAYOUT ?= $(BUILD)/flow
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/hv_slicer
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_THREADS := 1
@@ -105,10 +105,10 @@ handoff-views: $(HANDOFF_VIEWS) $(foreach corner,$(HANDOFF_VIEW_CORNERS),$(HANDO
 	    echo "hv_slicer_SS.spef and hv_slicer_FF.spef differ"; \
 	fi
 	@for view in $(HANDOFF_COMMITTED); do \
-	    if cmp -s handoff/$$view $(HANDOFF_DIR)/$$view; then \
-	        echo "handoff/$$view equals the built one"; \
+	    if cmp -s $(HANDOFF_COMMITTED_DIR)/$$view $(HANDOFF_DIR)/$$view; then \
+	        echo "$(HANDOFF_COMMITTED_DIR)/$$view equals the built one"; \
 	    else \
-	        echo "handoff/$$view differs from the built one"; \
+	        echo "$(HANDOFF_COMMITTED_DIR)/$$view differs from the built one"; \
 	    fi; \
 	done
 
@@ -176,7 +176,7 @@ handoff-manifest: $(HANDOFF_ALL) scripts/handoff_manifest.py
 # README picture, scaled down from the full-size picture of the final layout
 .PHONY: readme-picture
 readme-picture: $(HANDOFF_LAYOUT)/pictures/final.png
-	convert $< -resize 1000x -colors 32 doc/layout.png
+	convert $< -resize 1000x -colors 32 $(README_PICTURE)
 
 # Negative tests of the hand-off checks
 handoff-negative: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/hv_slicer_$(mode).sdc) \
@@ -191,7 +191,7 @@ handoff-negative: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/hv_slicer_$(mod
 # as the integration notes state; the final layout is timed at the four ends of the range.
 CLOCK_TRANSITION_RANGE := 5 60
 CLOCK_MARGIN_DIR := $(BUILD)/clock_margin
-CLOCK_MARGIN_SPEF ?= $(BUILD)/signoff/hv_slicer/parasitics
+CLOCK_MARGIN_SPEF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
 
 .PHONY: clock-port-margin clock-port-margin-negative
 clock_margin_env = FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(BUILD)/flow OPENROAD=$(OPENROAD) \

@@ -10,10 +10,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 
 # Route
-detailed_route -output_drc [file join $report_dir 8_route_drc.rpt] \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-set violations [detailed_route_num_drvs]
-puts "Detailed route left $violations violations"
+# A call that leaves a few violations is followed by up to two more, which go on from its
+# wires, since extraction refuses a layout with shorts.
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  detailed_route -output_drc [file join $report_dir 8_route_drc.rpt] \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "Detailed route call $attempt left $violations violations"
+  if {$violations == 0} {
+    break
+  }
+}
 
 # Save before extraction, which drops the router's patches
 write_db [file join $build_dir 8_route.odb]

@@ -1,24 +1,17 @@
-include = ["signoff/hv_slicer.limits.toml", "signoff/hv_slicer.sources.toml"]
-design = "design.json"
+include = ["signoff/hv_slicer.limits.toml", "signoff/hv_slicer.sources.toml", "signoff/hv_slicer.$grade.toml"]
 
 # both clocks come from one source, cfg_clk divided by two outside the block
 related_clocks = [["clk", "cfg_clk"]]
 
+# The released grade runs clk at 1.0 GHz; -D grade=1g2 selects the 1.2 GHz grade,
+# whose own file names it hv_slicer-1g2 and points at its build folder.
 [vars]
-layout = "build/flow"
+grade = "1g0"
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "$layout/1_synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -51,21 +44,4 @@ to_ns = "workload_to_ns"
 
 [[rebuilt]]
 committed = "signoff/hv_slicer.sources.toml"
-built = "build/flow/power_sources.toml"
-
-# Hand-off views that the die reads, committed in handoff/ and built by make handoff
-[[rebuilt]]
-committed = "handoff/*.lef"
-built = "build/handoff/*.lef"
-
-[[rebuilt]]
-committed = "handoff/*.lib"
-built = "build/handoff/*.lib"
-
-[[rebuilt]]
-committed = "handoff/*.sdc"
-built = "build/handoff/*.sdc"
-
-[[rebuilt]]
-committed = "handoff/*.csv"
-built = "build/handoff/*.csv"
+built = "$layout/power_sources.toml"
