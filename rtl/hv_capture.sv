@@ -77,13 +77,15 @@ module hv_capture (
   assign unused_reserved = hv_meta[6];
 
   // S1 west edge registers
+  // They load on hv_valid alone. The resets and traffic enable come from the middle of
+  // the die and only decide s1_valid, which every reader of these registers waits for.
   logic [1023:0] s1_data;
   logic [30:0]   s1_fields;
   logic          s1_clk;
 
   clock_gate u_s1_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (hv_valid),
     .test_enable (scan_en),
     .gated_clk   (s1_clk)
   );
