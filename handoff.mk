@@ -61,7 +61,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 
 # Stand-alone constraints of each mode, and those of the timing models
 handoff_arrival_files = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/arrivals/$(1)_$(corner).txt)
-handoff_constraints = $(PYTHON) scripts/handoff_constraints.py --sdc constraints/$(1).sdc --mode $(1) \
+handoff_constraints = $(PYTHON) scripts/handoff_constraints.py --sdc constraints/$(1).sdc --mode $(1) --period-ps $(or $(CLK_PERIOD_PS),1000) \
     --arrivals $(call handoff_arrival_files,$(1))
 
 $(HANDOFF_DIR)/hv_slicer_%.sdc: constraints/%.sdc $(call handoff_arrival_files,%) scripts/handoff_constraints.py \

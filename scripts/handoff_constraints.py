@@ -31,6 +31,18 @@ SIDES = {
     ("set_output_delay", "-min"): ("early", "-"),
 }
 DRIVER_LINE = re.compile(r"^(set_driving_cell .*)\[all_inputs\]$", re.MULTILINE)
+# The clocks, whose period the grade's build sets through the environment
+CLOCK_BLOCK = re.compile(
+    r"^# Clocks\n(?:#.*\n)*if \{\[info exists ::env\(CLK_PERIOD_PS\)\]\} \{\n.*?\n\}\n"
+    r"set cfg_clk_period .*\n"
+    r"create_clock -name clk .*\n"
+    r"create_clock -name cfg_clk .*\\\n\s+\[get_ports cfg_clk\]\n",
+    re.MULTILINE | re.DOTALL)
+
+
+def ps_text(value):
+    """A time in ps as the constraints write it, without trailing zeros"""
+    return f"{value:.3f}".rstrip("0").rstrip(".")
 
 
 def fail(message):
@@ -66,6 +78,7 @@ def main():
     parser.add_argument("--arrivals", required=True, nargs="+", help="files of handoff_arrivals.tcl")
     parser.add_argument("--no-clock-drivers", action="store_true",
                         help="leave the clock ports without a driving cell, for timing models")
+    parser.add_argument("--period-ps", type=float, default=1000.0, help="clk's period; cfg_clk runs at twice it")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -74,6 +87,17 @@ def main():
     title, _, body = text.partition("\n")
     if not title.startswith("# "):
         fail(f"{args.sdc} does not begin with a title line")
+
+    # Write the clocks of this grade as numbers
+    if "CLK_PERIOD_PS" in body:
+        clk, cfg_clk = args.period_ps, 2 * args.period_ps
+        body, count = CLOCK_BLOCK.subn(
+            "# Clocks\n"
+            f"create_clock -name clk -period {ps_text(clk)} -waveform {{0 {ps_text(clk / 2)}}} [get_ports clk]\n"
+            f"create_clock -name cfg_clk -period {ps_text(cfg_clk)} -waveform {{0 {ps_text(cfg_clk / 2)}}} "
+            "[get_ports cfg_clk]\n", body)
+        if count != 1:
+            fail(f"{args.sdc}: the clocks that take their period from CLK_PERIOD_PS are not found as expected")
 
     # Always propagate the clocks
     body, count = PROPAGATION_BLOCK.subn(
