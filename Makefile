@@ -235,11 +235,16 @@ signoff-ir: layout
 	@grep -q "^PASS  ir " $(BUILD)/signoff/hv_slicer-1g2-ir.log || { echo "FAIL  the drop at the grade's macro power"; exit 1; }
 
 # Generated pages go into the build folder, so a sign-off run leaves the checkout as it is.
+# The simulator's runs of the RTL are the same for both grades and run with the released
+# one; the faster grade, which CI does not build, runs the negative tests of its layout checks.
+OWN_RTL_CHECKS := $(if $(filter 1g0,$(GRADE)),bench-sim unit-bench long-bench)
+OWN_LAYOUT_NEGATIVES := $(if $(filter 1g2,$(GRADE)),check-routed-negative check-clocks-negative scan-shift-negative)
 signoff-own: layout
-	$(MAKE) handoff-manifest check-routed check-clocks clock-port-margin scan-shift bus-plan bench-sim unit-bench \
-	    long-bench handoff-checks SCAN_NETLIST=$(BUILD)/flow/final.v BUS_PLAN_DB=$(BUILD)/flow/final.odb
+	$(MAKE) handoff-manifest check-routed check-clocks clock-port-margin scan-shift bus-plan $(OWN_RTL_CHECKS) \
+	    handoff-checks check-abstract-released SCAN_NETLIST=$(BUILD)/flow/final.v BUS_PLAN_DB=$(BUILD)/flow/final.odb
 	$(MAKE) check-pages
 	$(MAKE) handoff-negatives clock-port-margin-negative bus-plan-negative check-pages-negative \
+	    check-abstract-released-negative $(OWN_LAYOUT_NEGATIVES) SCAN_NETLIST=$(BUILD)/flow/final.v \
 	    BUS_PLAN_DB=$(BUILD)/flow/final.odb
 
 # Targets of the 1.2 GHz grade

@@ -94,3 +94,21 @@ release-pages: $(PIN_ORDER_CSV)
 	test -s $(BUS_PLAN_DOC)
 	cp $(BUS_PLAN_DOC) $(BUS_PLAN_PAGE)
 	$(if $(filter 1g0,$(GRADE)),cp $(PIN_ORDER_DOC) $(PIN_ORDER_PAGE))
+
+# The abstract against release 1.0's: either grade fits the same place on the die, so only
+# the obstructions may differ
+.PHONY: check-abstract-released check-abstract-released-negative
+check-abstract-released: $(ABSTRACT_LEF) scripts/compare_abstracts.py
+	$(PYTHON) scripts/compare_abstracts.py --released handoff/hv_slicer.lef --grade $(ABSTRACT_LEF)
+
+# An abstract with one supply strap moved must fail the comparison
+check-abstract-released-negative: $(ABSTRACT_LEF) scripts/compare_abstracts.py
+	@mkdir -p $(HANDOFF_DIR)/negative_abstract_released
+	awk 'moved == 0 && /USE POWER/ { power = 1 } power && moved == 0 && /RECT/ { sub(/RECT [0-9.]+/, "RECT 1.000"); moved = 1 } \
+	    { print }' $(ABSTRACT_LEF) > $(HANDOFF_DIR)/negative_abstract_released/hv_slicer.lef
+	if $(PYTHON) scripts/compare_abstracts.py --released handoff/hv_slicer.lef \
+	    --grade $(HANDOFF_DIR)/negative_abstract_released/hv_slicer.lef; then \
+	    echo "FAIL  the comparison passed an abstract with a strap moved"; exit 1; \
+	else \
+	    echo "pass  the comparison fails on an abstract with a strap moved"; \
+	fi
