@@ -40,7 +40,7 @@ $(FLOW_DIR)/views/fakeregfile_128x64.lef: $(FLOW_PLATFORM)/lef/fakeregfile_128x6
 	$(PYTHON) scripts/macro_view.py --lef $< --out $@
 
 # Inputs of each stage
-2_floorplan_inputs := $(FLOW_DIR)/1_synth.v flow/2_floorplan.tcl flow/pins.tcl flow/scan_swap.tcl
+2_floorplan_inputs := $(FLOW_DIR)/1_synth.v flow/2_floorplan.tcl flow/pins.tcl flow/scan_swap.tcl handoff/hv_slicer_pins.csv
 3_pdn_inputs := $(FLOW_DIR)/2_floorplan.odb flow/3_pdn.tcl
 4_place_inputs := $(FLOW_DIR)/3_pdn.odb flow/4_place.tcl flow/scan_stitch.tcl
 5_groute_inputs := $(FLOW_DIR)/4_place.odb flow/5_groute.tcl

@@ -146,8 +146,34 @@ set south_names [concat [lrange $scan_names 0 [expr {$half - 1}]] rst_n clk scan
   [lrange $scan_names $half end]]
 place_on_edge $south_names [centred $edge_slots [llength $south_names] [expr {round($south_centre * $dbu)}]] south
 
-# East edge: headers and valid below the bands, where the placer finds them shortest
-# Their wires then keep out of the band rows, which the container bus and the flit data fill.
-place_pins -hor_layers $pin_layers_ew -ver_layers $pin_layers_ns \
-  -exclude left:* -exclude top:* -exclude bottom:* \
-  -exclude right:[expr {double($band_low) / $dbu}]-$die_height
+# East edge: headers and valid below the bands, where release 1.0 has them
+# Release 1.0 left these to the pin placer, which put them where their wires were shortest
+# and out of the band rows. Its pin table now holds them in place, so that every later
+# layout of either grade has its pins where the die expects them.
+set pin_table [open $released_pin_table]
+set placed 0
+foreach line [split [read $pin_table] \n] {
+  if {$line eq "" || [string match "#*" $line] || [string match "port,*" $line]} {
+    continue
+  }
+  lassign [split $line ,] name direction edge layer x y
+  if {$edge ne "east" || round($y * $dbu) >= $band_low} {
+    continue
+  }
+  set width [expr {double([[$tech findLayer $layer] getWidth]) / $dbu}]
+  place_pin -pin_name $name -layer $layer -location [list $x $y] \
+    -pin_size [list [expr {2 * ($die_width - $x)}] $width]
+  incr placed
+}
+close $pin_table
+puts "Placed $placed east pins below the bands from $released_pin_table"
+
+# Stop on a port that has no pin
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$bterm getBPins]] == 0 || [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [$bterm getName] has no pin: the pin table $released_pin_table does not hold it"
+  }
+}

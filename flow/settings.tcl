@@ -80,6 +80,8 @@ set pin_layers_ns {M5 M3}
 set pin_track_step 2
 set pin_length 0.084
 set pin_corner_keepout 1.0
+# Pin table of release 1.0, which fixes the pins that its layout left to the pin placer
+set released_pin_table handoff/hv_slicer_pins.csv
 
 # Floorplan: routing layers and the die's M7 reservation
 set signal_layers M1-M7
