@@ -228,6 +228,16 @@ foreach box $channels {
   create_blockage -region [list [expr {$x0 + $macro_halo}] $y0 [expr {$x1 - $macro_halo}] $y1] -soft
 }
 
+# Keep logic out of the mouth of each pin channel above its macros
+# With the cells packed to the mouth of the profile pair's channel, global routing after
+# the tree overflowed there by 11 tracks, and detailed routing left shorts. The blockages
+# are soft, since the rows there end in fixed end caps.
+foreach box $channels {
+  lassign $box x0 y0 x1 y1
+  create_blockage -region [list [expr {$x0 - $channel_mouth_margin}] $y1 [expr {$x1 + $channel_mouth_margin}] \
+    [expr {$y1 + $channel_mouth_height}]] -soft
+}
+
 # Cut rows at the macros and place taps
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -56,6 +56,9 @@ set slot_columns_east_margin 15.0
 set slot_count 16
 set bank_channel 9.0
 set macro_halo 1.08
+# Mouth of each pin channel above the macros, kept clear of logic, in um
+set channel_mouth_height 4.0
+set channel_mouth_margin 2.0
 
 # Floorplan: fences in the slot region, widths in um
 # Patterns match unescaped instance names, %d standing for the slot. The two bank strips
