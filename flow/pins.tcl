@@ -160,9 +160,21 @@ foreach line [split [read $pin_table] \n] {
   if {$edge ne "east" || round($y * $dbu) >= $band_low} {
     continue
   }
-  set width [expr {double([[$tech findLayer $layer] getWidth]) / $dbu}]
-  place_pin -pin_name $name -layer $layer -location [list $x $y] \
-    -pin_size [list [expr {2 * ($die_width - $x)}] $width]
+  # Draw the shape from the table in database units, since a pin of odd length has its
+  # centre between two units and would leave the edge by one
+  set layer_object [$tech findLayer $layer]
+  set half_width [expr {[$layer_object getWidth] / 2}]
+  set edge [expr {round($die_width * $dbu)}]
+  set length [expr {round(2 * ($die_width - $x) * $dbu)}]
+  set centre [expr {round($y * $dbu)}]
+  set bterm [$block findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer_object [expr {$edge - $length}] [expr {$centre - $half_width}] \
+    $edge [expr {$centre + $half_width}]
+  $bpin setPlacementStatus PLACED
   incr placed
 }
 close $pin_table

@@ -57,8 +57,8 @@ set slot_count 16
 set bank_channel 9.0
 set macro_halo 1.08
 # Mouth of each pin channel above the macros, kept clear of logic, in um
-set channel_mouth_height 4.0
-set channel_mouth_margin 2.0
+set channel_mouth_height 6.0
+set channel_mouth_margin 6.0
 
 # Floorplan: fences in the slot region, widths in um
 # Patterns match unescaped instance names, %d standing for the slot. The two bank strips
@@ -149,9 +149,10 @@ set hold_margin 5
 # M1 to M3 reach the cells' pins. M4 to M7 carry the container bus and the flit bands as
 # long straight wires and need less, and the placer reads the same shares.
 set groute_adjustments {M1-M3 0.25 M4-M7 0.10}
-# The stage stops above this many tracks over the adjusted capacity. A track or two under
-# the M8 straps, where raw tracks are still free, is left to the detailed router.
-set groute_overflow_limit 5
+# The stage stops above this many tracks over the adjusted capacity. Single tracks in
+# scattered gcells, under the M8 straps or along the profile macros' top edge, where raw
+# tracks are still free, are left to the detailed router, which must then end clean.
+set groute_overflow_limit 20
 
 # Fill
 # Decap cells carry M1 shapes that can meet routed wires, so only fillers go in after routing.
