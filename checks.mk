@@ -53,3 +53,20 @@ bus-plan-negative: $(BUS_PLAN_DB)
 	@mkdir -p $(BUS_PLAN_DIR)
 	$(bus_plan_env) PNR=$(PNR) scripts/bus_plan_negative.sh $< $(BUS_PLAN_DIR)/negative \
 	    2>&1 | tee $(BUS_PLAN_DIR)/bus_plan_negative.log
+
+# Failing path classes of the final layout at each corner
+# CLASSES_DEF and CLASSES_SPEF select another layout, for example the released grade's
+# layout timed with GRADE=1g2; without a SPEF the layout is extracted.
+CLASSES_DEF ?= $(BUILD)/flow/final.def
+CLASSES_SPEF_DIR ?=
+CLASSES_DIR := $(BUILD)/classes
+.PHONY: slack-classes
+slack-classes: $(CLASSES_DEF)
+	@mkdir -p $(CLASSES_DIR)
+	for corner in SS FF; do \
+	    FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(BUILD)/flow HANDOFF_LIBERTY_DIR=$(BUILD)/handoff/liberty CLASSES_DEF=$< \
+	    $(if $(CLASSES_SPEF_DIR),CLASSES_SPEF=$(CLASSES_SPEF_DIR)/$$corner.spef) CLASSES_CORNER=$$corner \
+	    CLASSES_SDC=constraints/func.sdc CLASSES_REPORT=$(CLASSES_DIR)/classes_$$corner.rpt \
+	    $(OPENROAD) -no_init -threads 4 -exit scripts/slack_classes.tcl > $(CLASSES_DIR)/classes_$$corner.log 2>&1 & \
+	done; wait
+	head -n 40 $(CLASSES_DIR)/classes_SS.rpt $(CLASSES_DIR)/classes_FF.rpt

@@ -14,6 +14,15 @@ set drc_report [file join $report_dir 9_repair_drc.rpt]
 # repair also resizes cells that meet timing, whose nets would all be routed again.
 time_on_wires extract_wires [file join $build_dir 8_route.spef]
 global_route -start_incremental
+
+# Repair slew on the extracted wires, scan enable included, where the grade asks for it
+# At 1.2 GHz the scan enable tree and a few repair buffers ended up to 53 ps over the
+# SS slew limit of 320 ps once routed, which the estimates of the earlier stages missed.
+if {$routed_slew_margin ne ""} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $routed_slew_margin
+  set_case_analysis 0 [get_ports scan_en]
+}
 set_clock_chains $block
 if {[worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin

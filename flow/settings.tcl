@@ -144,6 +144,8 @@ set balance_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BU
 # Timing repair, in ps
 set setup_margin 0
 set hold_margin 5
+# Slew repair on the routed wires, in percent of each limit kept in hand; empty for none
+set routed_slew_margin {}
 
 # Global route: share of each layer's tracks kept back for the detailed router
 # M1 to M3 reach the cells' pins. M4 to M7 carry the container bus and the flit bands as
