@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
   # As in the core grid, a few rows of cuts: a stack across the whole M8 strap leaves an M6
   # pad 1.57 um tall, over the deck's largest M6 width of 0.64 um (rule M6.W.2).
   add_pdn_connect -grid $grid_name -layers {M5 M8} -cut_pitch $via67_cut_pitch -ongrid $reserved_layer \
-    -max_rows $via58_rows
+    -max_rows $macro_via58_rows
   incr macro_index
 }
 

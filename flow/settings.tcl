@@ -119,6 +119,7 @@ set via89_cut_pitch {0.114 0.114}
 # gcell rows under the M8 straps, and by 10 with three; two rows left 3, and a drop of
 # 2.6% at the bank macros against the limit of 3%.
 set via58_rows 2
+set macro_via58_rows $via58_rows
 set source_pitch 30.0
 
 # Placement
