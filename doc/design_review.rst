@@ -7,8 +7,9 @@ and corners, the clock and power plans, and the design's own hazards. Each
 finding below has a failing case, its severity, the fix (or the reason for
 none) and the test or run that covers it. A second reading of the plan added
 R17 to R19, the first layout added R20, and a reading of the signed-off
-block for its hand-off to the die added R21 to R27. Test names are the testbench's
-runs (``+test=NAME``); run names are the records in ``runs/``.
+block for its hand-off to the die added R21 to R27. A reading of the plan for the
+1.2 GHz grade added R28 to R32, and the grade's layouts R33 to R38. Test names are
+the testbench's runs (``+test=NAME``); run names are the records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -229,4 +230,104 @@ runs (``+test=NAME``); run names are the records in ``runs/``.
      - None: every flop is on a chain, and memory test is not among the
        requirements. Listed in the README's known weaknesses.
      - Scan shift simulation through all 32 chains (chains only).
-
+   * - R28
+     - The grade's first fix moved the container and flit buses onto M6 and
+       free M7 tracks, but M7 runs north-south and M6 above the bank row has
+       about 1,030 tracks for 1,024 container bits and 768 flit bits; release
+       1.0 already ended 3 tracks over on M6 under the M8 straps.
+     - high
+     - East-west buses stay on M4 and M6, as the layout's layer ranges
+       already allow; S3 to S4 is budgeted with its M4 share. A class that
+       stays negative goes to the RTL step.
+     - Runs r13 to r15: S3 to S4 missed by 27.8 ps on the release layout
+       and met after the grade's own synthesis and repair; the grade's global
+       route overflow (14 single tracks) and the layers of every bus in
+       ``doc/bus_plan_1g2.rst``.
+   * - R29
+     - The drop at the grade's macro power (2.4 and 4.8 mW) was recorded but
+       never judged, and a configuration that includes the specification's
+       limits cannot set the macro power again.
+     - high
+     - ``signoff/hv_slicer-1g2-ir.toml`` runs the ``ir`` check alone with
+       the 3% limit beside the scaled power; ``make signoff-1g2`` fails when
+       it fails.
+     - ``make signoff-ir-1g2`` on the grade's final layout (run r17).
+   * - R30
+     - With the testbench at 1ns/1ps the half period of 416.65 ps rounds to
+       417 ps, and the workload measures 959.2 Gb/s against a goal of 960.
+     - medium
+     - The grade's design description runs the testbench at 0.8333 ns with
+       a timescale of 1ns/10fs.
+     - Sign-off ``bench`` and ``goals`` of ``hv_slicer-1g2``: 960 Gb/s.
+   * - R31
+     - The plan's last resort, the S3 station moved into the slot columns,
+       passes 2,048 container wires by one point against about 2,160 usable
+       tracks, and saves about 98 ps of the 118 then expected.
+     - medium
+     - Step removed. It was not needed: S3 to S4 met timing by
+       implementation.
+     - Runs r13 to r15: the S3 to S4 class after each step.
+   * - R32
+     - 20% more power through the same 30 feed points a rail raises the
+       die's own drop to those points, which a die grid sized for release
+       1.0 would not carry.
+     - medium
+     - The integration notes give the grade's workload power and the
+       current per feed point as estimates, for the die's own drop check.
+       "Fits the same place" covers outline, pins, reserved tracks and
+       straps only.
+     - Integration notes, with the figures of run r17.
+   * - R33
+     - At 833.3 ps the enable of the S1 clock gate misses setup by 39 ps
+       from ``cfg_rst_n``: the port is 150 um from the gate, and the gate,
+       heading the tree of 1,055 registers, is clocked 158 ps ahead of the
+       mean arrival from which the port's budget counts. Clocking it later
+       moves registers with 15 ps of hold on their inputs.
+     - high
+     - The S1 registers load on ``hv_valid`` alone; the resets and traffic
+       enable still decide ``s1_valid``, which every reader of the S1
+       registers waits for. Both grades take the change.
+     - Runs r14 and r15; sign-off ``slack`` of both grades, the testbench
+       runs and an unchanged mutant draw (27 of 30, 19 of 20).
+   * - R34
+     - Release 1.0 left the 289 east pins below the flit bands to the pin
+       placer, so the first layout after the RTL change moved 230 of them:
+       neither grade would have fit the die's place.
+     - high
+     - The floorplan places those pins from the released pin table and stops
+       on a port without a pin.
+     - ``make check-pages`` (each grade's pin table equal to release 1.0's)
+       and ``make check-abstract-released`` with their negative tests.
+   * - R35
+     - With the pins held, cells packed the mouth of the profile pair's pin
+       channel: global routing overflowed by 11 tracks and detailed routing
+       left two shorts there.
+     - medium
+     - A soft placement blockage over the mouth of each pin channel.
+     - Run r15: overflow 4 (1.0 GHz) and 14 single tracks (1.2 GHz), both
+       routed clean.
+   * - R36
+     - A sign-off run rewrote ``doc/bus_plan.rst`` and ``doc/pin_order.rst``
+       with only the commit line changed, and the bus plan named a ``-dirty``
+       commit.
+     - low
+     - Generated pages are written into the build folder; ``make
+       check-pages`` holds the committed ones equal apart from the commit
+       they name, and ``make release-pages`` copies them in.
+     - ``make check-pages`` and ``check-pages-negative`` in ``make signoff``.
+   * - R37
+     - On the grade's routed layout the scan enable tree and a few repair
+       buffers were up to 53 ps over the SS slew limit of 320 ps, which the
+       estimates before routing missed.
+     - medium
+     - The grade repairs slew once more on the extracted wires, with 10% of
+       each limit in hand and the scan enable included.
+     - Sign-off ``electrical`` of ``hv_slicer-1g2`` (run r17).
+   * - R38
+     - The stand-alone constraints of release 1.0 wrote the period as the
+       constraints did; with the period now taken from the grade's build, a
+       die reading them would get no clock.
+     - medium
+     - The stand-alone constraints write each grade's clocks as numbers.
+     - ``make handoff-timing`` of each grade: every slack within 2 ps of
+       that with ``constraints/``.
