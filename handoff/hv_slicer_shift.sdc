@@ -7,9 +7,9 @@
 # mean arrival of each clock at the registers, early and late, measured in ps on the routed layout
 # at that corner.
 set mean_arrivals {
-    SS {clk {238.3 279.7} cfg_clk {249.5 287.1}}
-    TT {clk {176.7 206.4} cfg_clk {183.2 209.8}}
-    FF {clk {142.9 166.3} cfg_clk {144.9 165.4}}
+    SS {clk {230.8 270.9} cfg_clk {235.5 272.9}}
+    TT {clk {170.4 198.9} cfg_clk {172.5 199.0}}
+    FF {clk {136.8 159.1} cfg_clk {136.3 156.6}}
 }
 if {![info exists ::hv_slicer_corner] || ![dict exists $mean_arrivals $::hv_slicer_corner]} {
     error "set hv_slicer_corner to one of [dict keys $mean_arrivals] before reading these constraints"

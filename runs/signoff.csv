@@ -4,15 +4,15 @@ hv_slicer,bench_cut_latency_min,6
 hv_slicer,bench_flit_gbps,800
 hv_slicer,bench_workload_from_ns,1258
 hv_slicer,bench_workload_to_ns,3663
-hv_slicer,cell_area_um2,8368.73
+hv_slicer,cell_area_um2,8278.68
 hv_slicer,core_area_um2,30486.4
 hv_slicer,die_area_um2,32259.8
 hv_slicer,excepted_endpoints,0
 hv_slicer,exceptions,2
-hv_slicer,hold_slack_ns,0.007113
+hv_slicer,hold_slack_ns,0.006558
 hv_slicer,period_ns,1
-hv_slicer,power_mw,178.254
-hv_slicer,setup_slack_ns,0.054174
-hv_slicer,synth_cells,35993
+hv_slicer,power_mw,178.221
+hv_slicer,setup_slack_ns,0.045342
+hv_slicer,synth_cells,35964
 hv_slicer,timed_endpoints,45320
-hv_slicer,wire_length_um,795551
+hv_slicer,wire_length_um,798790
