@@ -9,9 +9,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 lappend filler_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # Slew repair on the routed wires
-# With 10% in hand, two repeaters that this repair added still read up to 375 ps at SS in
-# sign-off against the limit of 320 ps, driven by BUFx2 over long wires.
-set routed_slew_margin 30
+set routed_slew_margin 10
 
 # Power grid over the macros
 # With 20% more current the drop at a bank macro reached 3.08% at the grade's macro power
