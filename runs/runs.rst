@@ -125,3 +125,39 @@ otherwise; area is standard-cell area.
      - 3 (7_groute)
      - 0 (routing and deck)
      - 8,368.7
+   * - `r13 <r13_release_layout_at_833ps.rst>`_
+     - 4c4cb15 (layout of r10)
+     - the release layout timed at 833.3 ps
+     - −112.5
+     - 2,600 endpoints
+     - +16.5 (SS)
+     - n/a
+     - n/a
+     - 8,368.7
+   * - `r14 <r14_grade_implementation.rst>`_
+     - 4c4cb15
+     - 1.2 GHz grade, three layouts without RTL change
+     - −39.3 (one endpoint)
+     - −39.3
+     - +7.2
+     - 3
+     - 0
+     - 8,335.6
+   * - `r15 <r15_grade_layout.rst>`_
+     - a8c2b2d
+     - both grades after the S1 change, fixed pins, channel mouths
+     - +30.3 (1.2 GHz, flow)
+     - 0
+     - +7.2
+     - 14
+     - 0
+     - 8,374.9
+   * - `r16 <r16_1g0_signoff.rst>`_
+     - a8c2b2d
+     - 1.0 GHz grade, sign-off with ``--record``, PASS
+     - +45.3
+     - 0
+     - +6.6
+     - 4
+     - 0 (routing and deck)
+     - 8,278.7
