@@ -1,6 +1,74 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds the 1.2 GHz grade of ``hv_slicer``: the same function, ports,
+slot reach and six-cycle cut latency at 833.3 ps, for 960 Gb/s a cut, in the
+outline, pins, reserved M7 tracks and supply straps of release 1.0, so that
+the die can place either grade in the same place. The 1.0 GHz grade stays the
+released grade and is signed off again with this release's RTL.
+
+Changes
+~~~~~~~
+
+* The S1 registers load on ``hv_valid`` alone; the resets and traffic enable
+  still decide ``s1_valid``. At 833.3 ps their clock gate's enable from
+  ``cfg_rst_n`` missed setup by 39 ps after layout with nothing left to do in
+  the layout (run r14). No port sees the change, and the mutant draw is
+  unchanged.
+* Both grades place the east pins below the flit bands from release 1.0's pin
+  table, and keep logic out of the mouths of the macro pin channels.
+* The 1.2 GHz grade's own layout settings (``flow/grade_1g2.tcl``): repair may
+  use SLVT cells (8.3% of the cells), slew is repaired again on the routed
+  wires, and the macro grids have wider M5 straps and more cuts up to M8.
+* Its sign-off is ``signoff run signoff/hv_slicer.toml -D grade=1g2``
+  (``make signoff-1g2``), named ``hv_slicer-1g2``, with goals on the period and
+  on 960 Gb/s, and a second ``ir`` run at the grade's macro power of 2.4 and
+  4.8 mW (``signoff/hv_slicer-1g2-ir.toml``).
+* Its hand-off views are in ``handoff/1g2/``, with the same file names as the
+  released ones. The stand-alone constraints of each grade give its clocks as
+  numbers.
+* Generated pages are written into the build folder, and a sign-off run no
+  longer edits tracked files; ``make release-pages`` copies them in.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz grade (runs r16, r18)
+     - 1.2 GHz grade (run r17)
+   * - Worst setup, func, SS / TT / FF (ps)
+     - +45.3 / +239.8 / +297.0
+     - +25.5 / +112.3 / +153.5
+   * - Worst hold, func and shift, SS / TT / FF (ps)
+     - +20.5 / +13.1 / +6.6
+     - +18.3 / +11.5 / +5.4
+   * - Worst setup, shift, SS / TT / FF (ps)
+     - +5,504.5 / +5,658.5 / +5,740.8
+     - +5,517.1 / +5,665.2 / +5,750.0
+   * - Power on the workload
+     - 178.2 mW
+     - 205.9 mW (about 219.5 mW with the macros scaled to the clock)
+   * - Static drop, ``VDD`` / ``VSS``
+     - 2.57% / 2.04%
+     - 2.65% / 2.36% at 2.4 and 4.8 mW a macro
+   * - Cells after layout, SLVT
+     - 56,208, none
+     - 59,568, 4,960
+
+What is open
+~~~~~~~~~~~~
+
+The 1.0 GHz grade has nothing open in sign-off. The 1.2 GHz grade has two
+items in ``signoff/pending``: two repeaters of its routed slew repair over the
+SS slew limit, and one V0.M1.AUX.3 marker in the drawn windows. The
+weaknesses of release 1.0 stand, each listed in the README.
+
 Release 1.0
 -----------
 

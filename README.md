@@ -10,69 +10,80 @@ that a later profile leaves free. Software writes the profiles and reads the
 event counters over AXI4-Lite at 500 MHz. The block is flat ASAP7 with 18 SRAM
 macros, built once and placed sixteen times on the die.
 
-The block is at **release 1.0**, commit bb158e4 (run r12; see
-[doc/release_notes.rst](doc/release_notes.rst)).
+The block comes in two grades from the same RTL and scripts: **release 1.0**,
+the 1.0 GHz grade, signed off again at commit 821741f after the change below
+(run r18), and the **1.2 GHz grade** of release 1.1, which carries 960 Gb/s a cut
+in the same outline, pins, reserved M7 tracks and supply straps (run r19), with
+two sign-off items still open. See
+[doc/release_notes.rst](doc/release_notes.rst).
 
 ![Routed layout](doc/layout.png)
 
 ## Targets and results
 
-Figures come from run r12: `make signoff SIGNOFF_ARGS=--release` on a clean
-checkout of commit bb158e4 with an empty home folder, on the layout first
-built by run r10 (commit 24c50c0; later commits changed no input of the layout). The
-design is **signed off**: the sign-off command's verdict is `SIGNOFF PASS
-hv_slicer: 30 passed; not applicable: frozen, antenna, levels, faults`, and
-every own check on the final layout passed. The run
-records are in [runs/](runs/runs.rst).
+Figures of the 1.0 GHz grade come from run r18, `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of commit 821741f with an empty home
+folder and an empty build folder (the sign-off figures equal those of run r16).
+Its verdict is `SIGNOFF PASS hv_slicer: 30 passed; not applicable: frozen,
+antenna, levels, faults`. Figures of the 1.2 GHz grade come from run r17 (the
+sign-off with `--record` on the grade's layout of commit 871a2d0), which run r19
+repeated with `make signoff-1g2 SIGNOFF_ARGS=--release` on a clean checkout of
+commit 28db731. The run records are in [runs/](runs/runs.rst).
 
-| Target (specification) | Result | Source |
-|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | +54.2 ps worst setup slack (func, SS) | sign-off `slack` |
-| Hold at FF, 10 ps uncertainty | +7.1 ps worst hold slack (func and shift, FF) | sign-off `slack` |
-| Clock ports driven by the die's tree (transition 5 to 60 ps, integration notes) | least hold +1.9 ps, least setup +54.2 ps over the range | own `clock-port-margin` |
-| Cut latency exactly 6 cycles for every live container | 6 minimum, 6 maximum over all 12 testbench runs | sign-off `bench` |
-| 800 Gb/s per cut at one header vector per cycle | 800 Gb/s | sign-off `bench` |
-| Planned cell count, corrected to the first synthesis (72,000 in the limits) | 35,993 after synthesis at slot reach 32 (at most 108,000), 57,383 after layout | sign-off `size`, layout report |
-| 3:1 outline at 46% starting utilization, fixed at RTL freeze (die area within 2% of 32,259.8 um2) | 311.148 x 103.680 um, 46.01%, 32,259.8 um2 | own floorplan check, sign-off `goals` |
-| SLVT at most 25% of cells | 0% (LVT and RVT only) | own floorplan check |
-| Every third M7 track left empty | blocked full height; no signal wire or supply shape on or beside a reserved track; the abstract leaves every one open | own floorplan and abstract checks |
-| Scan chains of at most 600 flops, full scan | 32 chains, at most 323 flops, shift simulated through all | own scan shift |
-| Static IR drop at most 3% per rail | 2.58% on VDD, 2.19% on VSS | sign-off `ir` |
-| Equivalence with the RTL | synthesized, placed and final netlists; see the limits below | sign-off `equiv`, `rtl` |
-| DRC and LVS | 0 markers in the judged rules; 0 opens and shorts | sign-off `drc`, `lvs`, and runs r09 and r11 |
+| Target (specification) | 1.0 GHz grade | 1.2 GHz grade | Source |
+|---|---|---|---|
+| `clk` at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, +45.3 ps worst setup | 833.3 ps, +25.5 ps worst setup | sign-off `slack` |
+| Hold at FF, 10 ps uncertainty | +6.6 ps | +5.4 ps | sign-off `slack` |
+| Clock ports at 5 to 60 ps of transition | least hold +2.0 ps, least setup +45.2 ps | CLKMARGIN_1G2 | own `clock-port-margin` |
+| Cut latency exactly 6 cycles | 6 in all 12 runs | 6 in all 12 runs | sign-off `bench` |
+| Throughput on the workload | 800 Gb/s | 960 Gb/s (at least 960) | sign-off `bench`, `goals` |
+| Cells (72,000 planned, at most 108,000 synthesized) | 35,964 synthesized, 56,208 after layout | 35,744 synthesized, 59,568 after layout | sign-off `size` |
+| Outline 311.148 x 103.680 um, pins and straps of release 1.0 | as released | equal abstract, equal pin table | own `check-abstract-released`, `check-pages` |
+| SLVT at most 25% of cells | 0% | 8.3% (4,960 cells) | own floorplan check |
+| Every third M7 track left empty | yes | yes | own floorplan and abstract checks |
+| Scan chains of at most 600 flops | 32 chains, at most 323 | 32 chains, at most 323 | own scan shift |
+| Static drop at most 3% a rail | 2.57% `VDD`, 2.04% `VSS` | 2.65% `VDD`, 2.36% `VSS` with the macros at 2.4 and 4.8 mW | sign-off `ir`; the grade's own `ir` run |
+| Power on the workload (macros at 2.0 and 4.0 mW) | 178.2 mW | 205.9 mW | sign-off `power` |
+| Electrical limits | met | 2 repeaters over the SS slew limit (open) | sign-off `electrical` |
+| DRC and LVS | 0 markers in the drawn windows; 0 opens and shorts | 1 V0.M1.AUX.3 marker (open); 0 opens and shorts | sign-off `drc`, `lvs` |
+
+The S1 registers now load on `hv_valid` alone (design review R33): at
+833.3 ps their clock gate's enable from `cfg_rst_n` could not be closed in
+the layout, and no port sees the change. Both grades take it, so the 1.0 GHz
+grade was laid out and signed off again; its pins, abstract and pin table are
+those of release 1.0, and its timing models and stand-alone constraints
+changed with the layout.
 
 Limits of these figures, as the sign-off command reports them:
 
-- `rtl`: 10,115 of 10,126 registers' next states are proved equal to the RTL;
-  11 compare points (the event counters' first-cycle flags such as
+- `rtl`: all but 11 of the registers' next states are proved equal to the
+  RTL; 11 compare points (the event counters' first-cycle flags such as
   `u_counters.age_drop_first[1]`) rest on 64 random runs of 20,000 cycles
   with no difference, which is not a proof. Both equivalence checks compare
   with `scan_en` at 0 and leave `scan_out` out; the scan shift simulation
   covers the chains.
-- `drc` runs the deck on a sample of 71 of the die's 352 windows a draw.
-  Run r09 ran 20 further draws on the layout before the M1 crossing repair;
-  one of them found a V0.M1.AUX.3 marker, which the final stage now repairs
-  by class. Run r11 drew again on the release layout: 270 of the 352 windows
-  are judged on it or unchanged since an earlier draw, all with 0 markers;
-  82 were never drawn, 73 of them over the macros. Markers in the rules that the kit's
-  own blocks break too are not judged.
+- `drc` runs the deck on a sample of 71 of the die's 352 windows a draw; the
+  draws of runs r09 and r11 judged release 1.0's layout, and the layouts of
+  this release were judged only by the draw of their own sign-off runs.
+  Markers in the rules that the kit's own blocks break too are not judged.
 - `lvs`: the kit has no LVS deck, so the GDS's metal and vias were traced to
   the cells' pins and no device was extracted.
 - The two macros have no layout and typical-only timing views: timing
-  through them, their power (134 of 178 mW) and the IR drop are estimates.
+  through them, their power and the IR drop are estimates.
 
 ## Hand-off
 
 `make handoff` builds the views that the die top takes from the signed-off
-layout into `build/handoff/`: the GDS, the netlist, parasitics at SS and FF,
-the abstract LEF, timing models at SS and FF, stand-alone constraints of both
+layout into `build/handoff/`, and `make handoff-1g2` those of the 1.2 GHz grade
+into `build/1g2/handoff/`: the GDS, the netlist, parasitics at SS and FF, the
+abstract LEF, timing models at SS and FF, stand-alone constraints of both
 modes, the pin table and the bank macro's crowded pins; `make
 handoff-manifest` lists them with their checksums. The text views are also
-committed in [handoff/](handoff/), and sign-off holds each equal to the one
-just built. The GDS, netlist and SPEF are built, never committed. How the die
-places, powers, clocks and times the block is in
-[doc/integration.rst](doc/integration.rst), and the pin order in
-[doc/pin_order.rst](doc/pin_order.rst).
+committed, in [handoff/](handoff/) and [handoff/1g2/](handoff/1g2/), and
+sign-off holds each equal to the one just built. The GDS, netlist and SPEF are
+built, never committed. How the die chooses a grade and places, powers, clocks
+and times the block is in [doc/integration.rst](doc/integration.rst), and the
+pin order, the same for both grades, in [doc/pin_order.rst](doc/pin_order.rst).
 
 ## What is closed and what is open
 
@@ -80,32 +91,32 @@ Closed:
 
 - Specification ([doc/interface.rst](doc/interface.rst)), plan
   ([doc/plan.rst](doc/plan.rst)), review table
-  ([doc/design_review.rst](doc/design_review.rst), R1 to R27), integration
-  notes, pin order and the bus plan ([doc/bus_plan.rst](doc/bus_plan.rst)),
-  the last two generated from the release layout.
-- Full-size RTL at slot reach 32, frozen at commit 7310cc0; reference model,
-  self-checking testbench and unit benches.
-- The layout from synthesis to GDS, one script a stage with a checkpoint
-  each: floorplan, power grid, scan swap and stitch, placement, clock trees,
-  routing, repair, the final stage's repair of M1 crossings, fill and GDS
-  merge.
-- Sign-off with `--release`: every check passes in both modes, and
-  [signoff/pending](signoff/pending) is empty.
-- The hand-off views, their checks and the manifest.
-- The own checks in `make signoff`: floorplan and routed layers with the M7
-  reservation, both clock trees, the clock-port transition range, the scan
-  shift through every chain, the bus plan, the abstract and the pin order,
-  timing with the stand-alone constraints, and the simulator, unit and long
-  benches. Each is seen to fail on bad inputs by its negative test
-  (`*-negative` targets and the unit and bench runs that must fail).
-- CI (`make ci`, 2 minutes 49 seconds on commit bb158e4): sign-off's lock, design, bench, coverage
-  and mutants checks, the flow through global placement with its own checks,
+  ([doc/design_review.rst](doc/design_review.rst), R1 to R38), integration
+  notes, pin order and the bus plans of both grades
+  ([doc/bus_plan.rst](doc/bus_plan.rst),
+  [doc/bus_plan_1g2.rst](doc/bus_plan_1g2.rst)), the last three generated
+  from the layouts into the build folder and copied in by `make
+  release-pages`; `make check-pages` holds them equal.
+- RTL at slot reach 32 with the S1 enable change of this release; reference
+  model, testbench, macro and cell models (locked), unit benches.
+- The layout from synthesis to GDS for both grades, one script a stage with a
+  checkpoint each; the faster grade's settings are in `flow/grade_1g2.tcl`.
+- The 1.0 GHz grade: sign-off with `--release` passes (run r18), and every own
+  check and negative test passes.
+- The 1.2 GHz grade: timing at 833.3 ps in both modes and at every corner,
+  960 Gb/s, the drop at its own macro power (2.65%), SLVT within 25%, the same
+  outline, pins and straps, and its hand-off views and own checks.
+- CI (`make ci`): sign-off's lock, design, bench, coverage and mutants checks,
+  the flow of the 1.0 GHz grade through global placement with its own checks,
   equivalence of the placed netlist, the early sign-off run, the scan shift
   simulation and the simulator, unit and long benches.
 
-Open:
+Open, in [signoff/pending](signoff/pending) under the 1.2 GHz grade's name:
 
-- Nothing that the sign-off command judges. The weaknesses below stand.
+- `electrical`: two repeaters that the routed slew repair adds read 365 and
+  376 ps of slew at SS against 320 ps (run r17).
+- `drc`: one V0.M1.AUX.3 marker at (168.40, 83.56) um in the drawn windows,
+  which the final stage's repair of M1 crossings does not find (run r17).
 
 ## Using it
 
@@ -121,9 +132,12 @@ the project's sign-off.
 | `make synth` | Synthesis to `build/flow/1_synth.v` |
 | `make place`, `make layout` | The layout through global placement, or to GDS |
 | `make signoff` | The layout, the hand-off views, the sign-off command and the own checks |
+| `make signoff-1g2` (or any of `layout`, `handoff`, `signoff-ir` and the checks with `-1g2`) | The same for the 1.2 GHz grade, in `build/1g2`; `GRADE=1g2` does the same for any target |
 | `make handoff` | Every hand-off view, in `build/handoff` |
 | `make handoff-checks`, `make handoff-manifest` | The views' checks against the layout, and the list of hand-off files |
 | `make clock-port-margin` | Timing of the final layout over the clock-port transition range |
+| `make slack-classes` | Failing endpoints of the final layout, grouped by start and end register |
+| `make release-pages` | Copies the generated pages from the build folder into `doc/` |
 | `make long-bench` | `PAIR_DROP_COUNT` past 2^23, outside sign-off's bench runs |
 | `tests/run_bench.sh`, `tests/run_unit.sh` | Testbench and unit bench runs in the simulator |
 
@@ -165,9 +179,20 @@ when the content of its inputs changes.
   the edge at which the write takes effect, so for a write whose response
   comes after the second edge with `rst_n` high again it accepts either
   outcome and checks that the headers agree with the CTRL value read back.
-- DRC over the whole die is not reached: sign-off's draws seldom fall on the
-  windows over the macros, and 82 of 352 windows were never judged (run r11,
-  `runs/drc/r11_windows.json`), one of them touched by the M1 crossing repair.
+- DRC over the whole die is not reached: each sign-off run draws 71 of the
+  352 windows. Runs r09 and r11 drew 30 times on release 1.0's layout, which
+  this release replaces; its layouts were judged by their own runs' draws
+  only.
 - The least hold margin over the clock-port transition range is small
-  (+1.9 ps at FF, from `clk` to `cfg_clk`); the integration notes ask
-  the die's flat timing to include those paths.
+  (+2.0 ps at FF on the 1.0 GHz grade, from `clk` to `cfg_clk`; CLKHOLD_1G2 on the faster one); the integration notes ask the die's flat timing to include
+  those paths.
+- The stand-alone constraints give each corner's mean clock arrival as one
+  number, where sign-off's helper takes a register's: on the 1.0 GHz layout
+  the output budgets at SS differ by 2.3 ps from those of `constraints/`, and
+  `make handoff-timing` allows 3.0 ps.
+- The 1.2 GHz grade's open items above; its simulator, unit and long bench
+  runs are those of the RTL, which both grades share, and CI builds only the
+  1.0 GHz grade's layout.
+- The east pins below the flit bands are placed from release 1.0's pin table,
+  which the pin placer first chose; a change of the outline or the pins would
+  need that table made again.
