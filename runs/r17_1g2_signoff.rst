@@ -53,3 +53,12 @@ ones (both tried on commit 445e1d7 and not kept). The V0.M1.AUX.3 marker is of
 the kind that the final stage's repair of M1 crossings was written for, in a
 shape that it does not find. Both stand in ``signoff/pending`` under the
 grade's name; the released grade has neither.
+
+The grade's bus plan (``doc/bus_plan_1g2.rst``, from this layout) gives the
+container bus from S3 as 1,024 bits over 221 um on M4 (41%) and M6 (25%),
+with the rest on M2, M3 and M5 and 3% in short M7 jogs, 4,693 repeaters and a
+worst slack of +21.7 ps; the flit data from S6 runs on M4 (41%) and M6 (42%)
+at +37.3 ps. Global routing after the tree overflowed by 14 single tracks
+(run r15), which detailed routing closed.
+
+.. image:: ../doc/layout_1g2.png

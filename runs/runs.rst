@@ -161,3 +161,21 @@ otherwise; area is standard-cell area.
      - 4
      - 0 (routing and deck)
      - 8,278.7
+   * - `r17 <r17_1g2_signoff.rst>`_
+     - 871a2d0
+     - 1.2 GHz grade, sign-off with ``--record``; electrical and drc open
+     - +25.5
+     - 0
+     - +5.4
+     - 14
+     - 1 (V0.M1.AUX.3)
+     - 8,475.5
+   * - `r18 <r18_1g0_release.rst>`_
+     - 821741f
+     - 1.0 GHz grade, sign-off with ``--release``, PASS
+     - +45.3
+     - 0
+     - +6.6
+     - 4
+     - 0 (routing and deck)
+     - 8,278.7

@@ -17,7 +17,9 @@ in the same outline, pins, reserved M7 tracks and supply straps (run r19), with
 two sign-off items still open. See
 [doc/release_notes.rst](doc/release_notes.rst).
 
-![Routed layout](doc/layout.png)
+![Routed layout of the 1.0 GHz grade](doc/layout.png)
+
+![Routed layout of the 1.2 GHz grade](doc/layout_1g2.png)
 
 ## Targets and results
 
