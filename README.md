@@ -108,7 +108,7 @@ Closed:
 - The 1.2 GHz grade: timing at 833.3 ps in both modes and at every corner,
   960 Gb/s, the drop at its own macro power (2.65%), SLVT within 25%, the same
   outline, pins and straps, and its hand-off views and own checks.
-- CI (`make ci`): sign-off's lock, design, bench, coverage and mutants checks,
+- CI (`make ci`, 3 minutes 58 seconds on commit 182e15e with an empty home): sign-off's lock, design, bench, coverage and mutants checks,
   the flow of the 1.0 GHz grade through global placement with its own checks,
   equivalence of the placed netlist, the early sign-off run, the scan shift
   simulation and the simulator, unit and long benches.
