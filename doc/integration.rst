@@ -188,7 +188,7 @@ corner. ``make clock-port-margin`` times the final layout at the four ends of
 that range in both modes. On the 1.0 GHz grade (run r18) no slack goes
 negative, the least setup is +45.2 ps at SS and the least hold +2.0 ps at FF,
 on paths from ``clk`` to ``cfg_clk`` with 5 ps at ``clk`` and 60 ps at
-``cfg_clk``; the 1.2 GHz grade's figures are in run r19. Include those paths
+``cfg_clk``; the 1.2 GHz grade's figures are not yet recorded. Include those paths
 in the die's flat timing, because that margin is thin.
 
 .. list-table::

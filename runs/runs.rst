@@ -179,3 +179,12 @@ otherwise; area is standard-cell area.
      - 4
      - 0 (routing and deck)
      - 8,278.7
+   * - `r19 <r19_1g2_release.rst>`_
+     - 28db731 (layout of r17)
+     - 1.2 GHz grade, sign-off with ``--release``; only the two listed items fail
+     - +25.5
+     - 0
+     - +5.4
+     - 14
+     - 1 (V0.M1.AUX.3)
+     - 8,475.5

@@ -36,7 +36,7 @@ commit 28db731. The run records are in [runs/](runs/runs.rst).
 |---|---|---|---|
 | `clk` at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, +45.3 ps worst setup | 833.3 ps, +25.5 ps worst setup | sign-off `slack` |
 | Hold at FF, 10 ps uncertainty | +6.6 ps | +5.4 ps | sign-off `slack` |
-| Clock ports at 5 to 60 ps of transition | least hold +2.0 ps, least setup +45.2 ps | CLKMARGIN_1G2 | own `clock-port-margin` |
+| Clock ports at 5 to 60 ps of transition | least hold +2.0 ps, least setup +45.2 ps | not yet recorded (run r19) | own `clock-port-margin` |
 | Cut latency exactly 6 cycles | 6 in all 12 runs | 6 in all 12 runs | sign-off `bench` |
 | Throughput on the workload | 800 Gb/s | 960 Gb/s (at least 960) | sign-off `bench`, `goals` |
 | Cells (72,000 planned, at most 108,000 synthesized) | 35,964 synthesized, 56,208 after layout | 35,744 synthesized, 59,568 after layout | sign-off `size` |
@@ -107,13 +107,21 @@ Closed:
   check and negative test passes.
 - The 1.2 GHz grade: timing at 833.3 ps in both modes and at every corner,
   960 Gb/s, the drop at its own macro power (2.65%), SLVT within 25%, the same
-  outline, pins and straps, and its hand-off views and own checks.
+  outline, pins and straps, and its hand-off views (runs r17 and r19).
 - CI (`make ci`, 3 minutes 58 seconds on commit 182e15e with an empty home): sign-off's lock, design, bench, coverage and mutants checks,
   the flow of the 1.0 GHz grade through global placement with its own checks,
   equivalence of the placed netlist, the early sign-off run, the scan shift
   simulation and the simulator, unit and long benches.
 
-Open, in [signoff/pending](signoff/pending) under the 1.2 GHz grade's name:
+Open:
+
+- The 1.2 GHz grade's own checks (clock-port margin, scan shift, bus plan,
+  abstract, pin order, stand-alone timing, pages and their negative tests)
+  have not been seen to pass on its final layout: run r19 was still running
+  them at this commit.
+
+Open, in [signoff/pending](signoff/pending) under the 1.2 GHz grade's name
+(run r19 failed on exactly these two with `--release`):
 
 - `electrical`: two repeaters that the routed slew repair adds read 365 and
   376 ps of slew at SS against 320 ps (run r17).
@@ -186,7 +194,7 @@ when the content of its inputs changes.
   this release replaces; its layouts were judged by their own runs' draws
   only.
 - The least hold margin over the clock-port transition range is small
-  (+2.0 ps at FF on the 1.0 GHz grade, from `clk` to `cfg_clk`; CLKHOLD_1G2 on the faster one); the integration notes ask the die's flat timing to include
+  (+2.0 ps at FF on the 1.0 GHz grade, from `clk` to `cfg_clk`; not yet recorded on the faster one); the integration notes ask the die's flat timing to include
   those paths.
 - The stand-alone constraints give each corner's mean clock arrival as one
   number, where sign-off's helper takes a register's: on the 1.0 GHz layout
