@@ -4,7 +4,7 @@ r18: the 1.0 GHz grade with the release bars
 ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 821741f with
 an empty home folder and an empty build folder: synthesis, the layout, the
 hand-off views, the sign-off command and the own checks, all rebuilt from
-committed files (about 45 minutes on the shared machine).
+committed files (about 45 minutes, beside other runs).
 
 .. code-block:: text
 
