@@ -660,6 +660,12 @@ if {[info exists ::env(CHECK_ROUTED_DEF)]} {
   }
   check [expr {$supply_hits == 0}] \
     "no supply shape on or beside a reserved $reserved_layer track after routing ($supply_hits found)"
+
+  # Router M1 wires that put M1 past both sides of a cell pin's M1 arm (rule V0.M1.AUX.3)
+  source [file join $script_dir .. flow m1_arms.tcl]
+  set widening [lmap net [m1_pin_crossings $block] {$net getName}]
+  check [expr {[llength $widening] == 0}] \
+    "no router M1 wire widens a cell pin's M1 arm on both sides[summary $widening]"
 }
 
 # Verdict

@@ -97,6 +97,18 @@ if [[ -n $routed ]]; then
     '/^NETS / { nets = 1 } nets && !done && /^ *NEW / { print segment; done = 1 } { print }' \
     "$routed" > "$work/m8_signal.def"
   run_check m8_signal "$floorplan" "$placed" "$settings" "signal nets routed on" "$work/m8_signal.def"
+
+  # A router M1 wire drawn across a flat M1 arm of one of its net's cell pins
+  site=$(CHECK_ROUTED_DEF="$routed" "$openroad" -no_init -exit scripts/m1_arm_site.tcl 2>&1 | sed -n 's/^SITE //p')
+  if [[ -z $site ]]; then
+    echo "FAIL  no net with a flat M1 pin arm in $routed"
+    exit 1
+  fi
+  read -r arm_net arm_x arm_y0 arm_y1 <<< "$site"
+  awk -v net="$arm_net" -v segment="      NEW M1 ( $arm_x $arm_y0 ) ( $arm_x $arm_y1 )" \
+    '/^NETS / { nets = 1 } nets && $1 == "-" && $2 == net { found = 1 } { print } found && !done && /^ *\+ ROUTED / { print segment; done = 1 }' \
+    "$routed" > "$work/m1_arm.def"
+  run_check m1_arm "$floorplan" "$placed" "$settings" "no router M1 wire widens" "$work/m1_arm.def"
 fi
 
 if ((failures > 0)); then
