@@ -13,6 +13,13 @@ set drc_report [file join $report_dir final_drc.rpt]
 time_on_wires extract_wires [file join $build_dir 9_repair.spef]
 global_route -start_incremental
 
+# Upsize the drivers of nets whose routed slew nears the limit, where the grade asks for it
+source [file join [file dirname [info script]] slew_drivers.tcl]
+if {$routed_slew_margin ne ""} {
+  unset_case_analysis [get_ports scan_en]
+  upsize_slew_drivers $routed_slew_margin
+  set_case_analysis 0 [get_ports scan_en]
+}
 # Hold is repaired only where it fails, since the repair also pads the ends that meet it
 # narrowly, with up to 0.6% of the cell area a call.
 if {[worst_slack -min] < $hold_margin} {
