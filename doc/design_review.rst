@@ -8,7 +8,7 @@ finding below has a failing case, its severity, the fix (or the reason for
 none) and the test or run that covers it. A second reading of the plan added
 R17 to R19, the first layout added R20, and a reading of the signed-off
 block for its hand-off to the die added R21 to R27. A reading of the plan for the
-1.2 GHz grade added R28 to R32, and the grade's layouts R33 to R38. Test names are
+1.2 GHz grade added R28 to R32, and the grade's layouts R33 to R40. Test names are
 the testbench's runs (``+test=NAME``); run names are the records in ``runs/``.
 
 .. list-table::
@@ -331,3 +331,26 @@ the testbench's runs (``+test=NAME``); run names are the records in ``runs/``.
      - The stand-alone constraints write each grade's clocks as numbers.
      - ``make handoff-timing`` of each grade: every slack within 2 ps of
        that with ``constraints/``.
+   * - R39
+     - On the grade's routed layout the router drew two M1 wires of one net
+       along both sides of an OAI22x1 pin arm, over the cell's V0: one
+       V0.M1.AUX.3 marker at (168.40, 83.56) um. The final stage looked only
+       for wires that cross an arm at right angles, and missed it.
+     - medium
+     - The final stage flags every stretch of a pin arm where router wires
+       reach past both of its sides (the crossing is one case) and routes
+       those nets again from M2 up; the routed layout check runs the same
+       search.
+     - Sign-off ``drc`` of ``hv_slicer-1g2`` (runs r20 and r21); the routed
+       layout check and its ``m1_arm`` negative case; the rule alone on the
+       whole GDS of both grades (run r20, a diagnostic).
+   * - R40
+     - The routed slew repair put its repeater at the far end of two long
+       nets and left about 230 um of wire to a BUFx2, timed on estimates:
+       365 and 376 ps at SS against 320 ps once routed (R37's repair, run
+       r17). A wider margin and a second repair each moved the miss.
+     - medium
+     - Where the grade asks for routed slew repair, the final stage upsizes
+       the driver of each net with a pin over 90% of its limit on the
+       extracted wires, in rounds, before its hold repair and routing.
+     - Sign-off ``electrical`` of ``hv_slicer-1g2`` (runs r20 and r21).
