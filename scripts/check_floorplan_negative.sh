@@ -79,6 +79,8 @@ run_check slvt "$floorplan" "$work/slvt.def" "$settings" "SLVT share"
 
 # Signal routing allowed on M8
 sed 's/^set signal_layers .*/set signal_layers M1-M8/' "$settings" > "$work/settings_m8.tcl"
+# The copy reads a faster grade's settings from its own folder
+cp flow/grade_*.tcl "$work/"
 run_check layers_m8 "$floorplan" "$placed" "$work/settings_m8.tcl" "signal layers"
 
 # Routed design: a signal wire on the first reserved M7 track, and one on M8
