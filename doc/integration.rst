@@ -33,12 +33,12 @@ To choose a grade, the die top takes that grade's views and clocks:
    * - ``clk`` and ``cfg_clk``
      - 1.0 GHz and 500 MHz
      - 1.2 GHz and 600 MHz
-   * - Sign-off (runs r18 and r19)
+   * - Sign-off (runs r21 and r22)
      - ``hv_slicer``, passed
-     - ``hv_slicer-1g2``, two items open (see the README)
+     - ``hv_slicer-1g2``, passed; one own check open (see the README)
    * - Power on the workload, macros at the specification's 2.0 and 4.0 mW
      - 178.2 mW (run r16)
-     - 205.9 mW (run r17)
+     - 205.9 mW (run r21)
    * - Power with the macros scaled to the clock, 2.4 and 4.8 mW (estimate)
      - not applicable
      - about 219.5 mW
@@ -47,7 +47,7 @@ To choose a grade, the die top takes that grade's views and clocks:
      - 10.5 mA
    * - The block's own drop, ``VDD`` / ``VSS``
      - 2.57% / 2.04% (run r16)
-     - 2.65% / 2.36% with the macros at 2.4 and 4.8 mW (run r17)
+     - 2.65% / 2.36% with the macros at 2.4 and 4.8 mW (run r21)
 
 The faster grade draws about a fifth more current through the same 30 feed
 points a rail, so the die's own drop to those points rises by as much: check
@@ -144,7 +144,7 @@ and an M9 strap of the rail cross (60 points in all, listed in
 
    * - Figure (TT)
      - 1.0 GHz grade (run r16)
-     - 1.2 GHz grade (run r17)
+     - 1.2 GHz grade (run r21)
    * - Power on the testbench's sustained workload
      - 178.2 mW, of which 134.3 mW in the macros (estimate)
      - 205.9 mW, of which 152.8 mW in the macros (estimate)
@@ -188,8 +188,12 @@ corner. ``make clock-port-margin`` times the final layout at the four ends of
 that range in both modes. On the 1.0 GHz grade (run r18) no slack goes
 negative, the least setup is +45.2 ps at SS and the least hold +2.0 ps at FF,
 on paths from ``clk`` to ``cfg_clk`` with 5 ps at ``clk`` and 60 ps at
-``cfg_clk``; the 1.2 GHz grade's figures are not yet recorded. Include those paths
-in the die's flat timing, because that margin is thin.
+``cfg_clk``. On the 1.2 GHz grade (run r21) no slack goes negative either; the
+least setup is +7.3 ps at SS, with 5 ps at ``clk`` and 60 ps at ``cfg_clk``,
+and the least hold +5.4 ps at FF. On that grade the ``cfg_clk`` registers that
+exchange data with ``clk`` registers are clocked up to 20.3 ps after their
+partners' mean at SS, twice the project's own bound (see the README). Include
+those paths in the die's flat timing, because these margins are thin.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +210,7 @@ in the die's flat timing, because that margin is thin.
      - 254.2
      - 185.8
      - 146.5
-   * - ``clk``, 1.2 GHz grade (run r17)
+   * - ``clk``, 1.2 GHz grade (run r21)
      - 246.4
      - 183.2
      - 148.3

@@ -32,6 +32,12 @@ Changes
   numbers.
 * Generated pages are written into the build folder, and a sign-off run no
   longer edits tracked files; ``make release-pages`` copies them in.
+* The final stage finds every router M1 wire that widens a cell pin's M1 arm on
+  both sides, not only those that cross it (V0.M1.AUX.3, design review R39),
+  and the routed layout check looks for them too. Where the grade repairs slew
+  on routed wires, the final stage also upsizes the drivers of nets that come
+  within 10% of the slew limit (R40). Neither changes the 1.0 GHz grade's
+  layout.
 
 Figures
 ~~~~~~~
@@ -40,17 +46,17 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - 1.0 GHz grade (runs r16, r18)
-     - 1.2 GHz grade (run r17)
+     - 1.0 GHz grade (runs r16, r18, r22)
+     - 1.2 GHz grade (run r21)
    * - Worst setup, func, SS / TT / FF (ps)
      - +45.3 / +239.8 / +297.0
-     - +25.5 / +112.3 / +153.5
+     - +25.6 / +112.3 / +153.2
    * - Worst hold, func and shift, SS / TT / FF (ps)
      - +20.5 / +13.1 / +6.6
      - +18.3 / +11.5 / +5.4
    * - Worst setup, shift, SS / TT / FF (ps)
      - +5,504.5 / +5,658.5 / +5,740.8
-     - +5,517.1 / +5,665.2 / +5,750.0
+     - +5,517.2 / +5,665.2 / +5,750.0
    * - Power on the workload
      - 178.2 mW
      - 205.9 mW (about 219.5 mW with the macros scaled to the clock)
@@ -64,10 +70,12 @@ Figures
 What is open
 ~~~~~~~~~~~~
 
-The 1.0 GHz grade has nothing open in sign-off. The 1.2 GHz grade has two
-items in ``signoff/pending``: two repeaters of its routed slew repair over the
-SS slew limit, and one V0.M1.AUX.3 marker in the drawn windows. The
-weaknesses of release 1.0 stand, each listed in the README.
+Nothing is open in sign-off for either grade, and ``signoff/pending`` is
+empty. The 1.2 GHz grade fails one of the project's own checks: its ``cfg_clk``
+registers that exchange data with ``clk`` registers are clocked up to 20.3 ps
+from their partners' mean at SS, where the project's bound is 10 ps; sign-off
+times those paths and passes, and the least setup over the clock-port range is
++7.3 ps. The weaknesses of release 1.0 stand, each listed in the README.
 
 Release 1.0
 -----------

@@ -188,3 +188,30 @@ otherwise; area is standard-cell area.
      - 14
      - 1 (V0.M1.AUX.3)
      - 8,475.5
+   * - `r20 <r20_1g2_open_items.rst>`_
+     - 262c8ca, 22869e1
+     - both grades rebuilt on a new machine; the 1.2 GHz grade's final stage mended, ``electrical`` and ``drc`` alone
+     - n/a
+     - n/a
+     - n/a
+     - 14
+     - 0 (V0.M1.AUX.3 on the whole die, diagnostic)
+     - 8,475.6
+   * - `r21 <r21_1g2_signoff.rst>`_
+     - 46268e3
+     - 1.2 GHz grade, sign-off with ``--record``, PASS; own clock tree check fails
+     - +25.6
+     - 0
+     - +5.4
+     - 14
+     - 0 (routing and deck)
+     - 8,475.6
+   * - `r22 <r22_release.rst>`_
+     - 46268e3
+     - both grades, sign-off with ``--release``: 1.0 GHz PASS; 1.2 GHz PASS (on the layout of r21)
+     - +45.3 / +25.6
+     - 0
+     - +6.6 / +5.4
+     - 4 / 14
+     - 0 (routing and deck)
+     - 8,278.7 / 8,475.6

@@ -11,10 +11,10 @@ event counters over AXI4-Lite at 500 MHz. The block is flat ASAP7 with 18 SRAM
 macros, built once and placed sixteen times on the die.
 
 The block comes in two grades from the same RTL and scripts: **release 1.0**,
-the 1.0 GHz grade, signed off again at commit 821741f after the change below
-(run r18), and the **1.2 GHz grade** of release 1.1, which carries 960 Gb/s a cut
-in the same outline, pins, reserved M7 tracks and supply straps (run r19), with
-two sign-off items still open. See
+the 1.0 GHz grade, signed off again after the change below (runs r18 and r22),
+and the **1.2 GHz grade** of release 1.1, which carries 960 Gb/s a cut in the
+same outline, pins, reserved M7 tracks and supply straps, and passes sign-off
+(runs r21 and r22) with one of its own checks open (see below). See
 [doc/release_notes.rst](doc/release_notes.rst).
 
 ![Routed layout of the 1.0 GHz grade](doc/layout.png)
@@ -23,20 +23,24 @@ two sign-off items still open. See
 
 ## Targets and results
 
-Figures of the 1.0 GHz grade come from run r18, `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout of commit 821741f with an empty home
-folder and an empty build folder (the sign-off figures equal those of run r16).
-Its verdict is `SIGNOFF PASS hv_slicer: 30 passed; not applicable: frozen,
-antenna, levels, faults`. Figures of the 1.2 GHz grade come from run r17 (the
-sign-off with `--record` on the grade's layout of commit 871a2d0), which run r19
-repeated with `make signoff-1g2 SIGNOFF_ARGS=--release` on a clean checkout of
-commit 28db731. The run records are in [runs/](runs/runs.rst).
+Figures of the 1.0 GHz grade come from run r22, `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of commit 46268e3 with an empty home
+folder and an empty build folder; they equal those of runs r16 and r18, and the
+final stage's changes of this release leave its DEF unchanged (run r20). Its verdict is `SIGNOFF PASS hv_slicer: 30 passed; not applicable:
+frozen, antenna, levels, faults`, and every own check and negative test passed.
+Figures of the 1.2 GHz grade come from run r21, the sign-off with `--record`
+on the grade's layout of commit 46268e3, which gave `SIGNOFF PASS
+hv_slicer-1g2: 29 passed`; run r22 repeated it with `make signoff-1g2 SIGNOFF_ARGS=--release` on a clean
+checkout of the same commit with an empty home, on that layout, and gave
+`SIGNOFF PASS hv_slicer-1g2: 30 passed; not applicable: frozen, antenna,
+levels, faults`. The run records are in
+[runs/](runs/runs.rst).
 
 | Target (specification) | 1.0 GHz grade | 1.2 GHz grade | Source |
 |---|---|---|---|
-| `clk` at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, +45.3 ps worst setup | 833.3 ps, +25.5 ps worst setup | sign-off `slack` |
+| `clk` at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, +45.3 ps worst setup | 833.3 ps, +25.6 ps worst setup | sign-off `slack` |
 | Hold at FF, 10 ps uncertainty | +6.6 ps | +5.4 ps | sign-off `slack` |
-| Clock ports at 5 to 60 ps of transition | least hold +2.0 ps, least setup +45.2 ps | not yet recorded (run r19) | own `clock-port-margin` |
+| Clock ports at 5 to 60 ps of transition | least hold +2.0 ps, least setup +45.2 ps | least hold +5.4 ps, least setup +7.3 ps (run r21) | own `clock-port-margin` |
 | Cut latency exactly 6 cycles | 6 in all 12 runs | 6 in all 12 runs | sign-off `bench` |
 | Throughput on the workload | 800 Gb/s | 960 Gb/s (at least 960) | sign-off `bench`, `goals` |
 | Cells (72,000 planned, at most 108,000 synthesized) | 35,964 synthesized, 56,208 after layout | 35,744 synthesized, 59,568 after layout | sign-off `size` |
@@ -46,8 +50,8 @@ commit 28db731. The run records are in [runs/](runs/runs.rst).
 | Scan chains of at most 600 flops | 32 chains, at most 323 | 32 chains, at most 323 | own scan shift |
 | Static drop at most 3% a rail | 2.57% `VDD`, 2.04% `VSS` | 2.65% `VDD`, 2.36% `VSS` with the macros at 2.4 and 4.8 mW | sign-off `ir`; the grade's own `ir` run |
 | Power on the workload (macros at 2.0 and 4.0 mW) | 178.2 mW | 205.9 mW | sign-off `power` |
-| Electrical limits | met | 2 repeaters over the SS slew limit (open) | sign-off `electrical` |
-| DRC and LVS | 0 markers in the drawn windows; 0 opens and shorts | 1 V0.M1.AUX.3 marker (open); 0 opens and shorts | sign-off `drc`, `lvs` |
+| Electrical limits | met | met | sign-off `electrical` |
+| DRC and LVS | 0 markers in the drawn windows; 0 opens and shorts | 0 markers in the drawn windows; 0 opens and shorts | sign-off `drc`, `lvs` |
 
 The S1 registers now load on `hv_valid` alone (design review R33): at
 833.3 ps their clock gate's enable from `cfg_rst_n` could not be closed in
@@ -93,7 +97,7 @@ Closed:
 
 - Specification ([doc/interface.rst](doc/interface.rst)), plan
   ([doc/plan.rst](doc/plan.rst)), review table
-  ([doc/design_review.rst](doc/design_review.rst), R1 to R38), integration
+  ([doc/design_review.rst](doc/design_review.rst), R1 to R40), integration
   notes, pin order and the bus plans of both grades
   ([doc/bus_plan.rst](doc/bus_plan.rst),
   [doc/bus_plan_1g2.rst](doc/bus_plan_1g2.rst)), the last three generated
@@ -103,30 +107,38 @@ Closed:
   model, testbench, macro and cell models (locked), unit benches.
 - The layout from synthesis to GDS for both grades, one script a stage with a
   checkpoint each; the faster grade's settings are in `flow/grade_1g2.tcl`.
-- The 1.0 GHz grade: sign-off with `--release` passes (run r18), and every own
-  check and negative test passes.
-- The 1.2 GHz grade: timing at 833.3 ps in both modes and at every corner,
-  960 Gb/s, the drop at its own macro power (2.65%), SLVT within 25%, the same
-  outline, pins and straps, and its hand-off views (runs r17 and r19).
-- CI (`make ci`, 3 minutes 58 seconds on commit 182e15e with an empty home): sign-off's lock, design, bench, coverage and mutants checks,
+- The 1.0 GHz grade: sign-off with `--release` passes (runs r18 and r22), and
+  every own check and negative test passes.
+- The 1.2 GHz grade: sign-off passes (run r21; with `--release`, run r22), with timing at
+  833.3 ps in both modes and at every corner, the slew limits, no DRC marker
+  in the drawn windows, 960 Gb/s, the drop at its own macro power (2.65%),
+  SLVT within 25%, the same outline, pins and straps, and its hand-off views.
+  Its two items of release 1.1's first sign-off, two repeaters over the slew
+  limit and one V0.M1.AUX.3 marker, were mended in the final stage (run r20,
+  design review R39 and R40), and `signoff/pending` is empty.
+- CI (`.ci/run`, CI PASS in 8 minutes 51 seconds on a clean checkout of
+  commit 46268e3 with an empty home, while other runs shared the machine):
+  sign-off's lock, design, bench, coverage and mutants checks,
   the flow of the 1.0 GHz grade through global placement with its own checks,
   equivalence of the placed netlist, the early sign-off run, the scan shift
   simulation and the simulator, unit and long benches.
 
 Open:
 
-- The 1.2 GHz grade's own checks (clock-port margin, scan shift, bus plan,
-  abstract, pin order, stand-alone timing, pages and their negative tests)
-  have not been seen to pass on its final layout: run r19 was still running
-  them at this commit.
-
-Open, in [signoff/pending](signoff/pending) under the 1.2 GHz grade's name
-(run r19 failed on exactly these two with `--release`):
-
-- `electrical`: two repeaters that the routed slew repair adds read 365 and
-  376 ps of slew at SS against 320 ps (run r17).
-- `drc`: one V0.M1.AUX.3 marker at (168.40, 83.56) um in the drawn windows,
-  which the final stage's repair of M1 crossings does not find (run r17).
+- The 1.2 GHz grade fails one own check, so its `make signoff-1g2` ends with a
+  failure although the sign-off command passes: the clock tree check's bound
+  of 10 ps between each `cfg_clk` register that exchanges data with `clk`
+  registers and their mean clock arrival (the project's own bound; the
+  specification bounds the ports at 25 ps, which every crossing path's
+  timing includes). At SS the worst is +20.3 ps, at FF −6.0 ps: the two trees
+  scale differently between the corners on this grade, and the delay chain
+  levels only the means (run r21). No fix was tried. The check's negative
+  test fails with it, since its unchanged case must pass first.
+- The clock-port margin's negative test (the range 5 to 100 ps) is no bad
+  input on the 1.2 GHz grade: every slack stays positive there (least setup
+  +2.2 ps, least hold +3.3 ps), so that negative test fails on the grade
+  (run r21). The grade's other own checks and negative tests pass (run r21).
+- Nothing is in [signoff/pending](signoff/pending).
 
 ## Using it
 
@@ -189,18 +201,22 @@ when the content of its inputs changes.
   the edge at which the write takes effect, so for a write whose response
   comes after the second edge with `rst_n` high again it accepts either
   outcome and checks that the headers agree with the CTRL value read back.
-- DRC over the whole die is not reached: each sign-off run draws 71 of the
-  352 windows. Runs r09 and r11 drew 30 times on release 1.0's layout, which
-  this release replaces; its layouts were judged by their own runs' draws
-  only.
-- The least hold margin over the clock-port transition range is small
-  (+2.0 ps at FF on the 1.0 GHz grade, from `clk` to `cfg_clk`; not yet recorded on the faster one); the integration notes ask the die's flat timing to include
-  those paths.
+- DRC over the whole die is not reached by sign-off: each run draws 71 of
+  the 352 windows. Runs r09 and r11 drew 30 times on release 1.0's layout,
+  which this release replaces; its layouts were judged by their own runs'
+  draws, and for the one rule V0.M1.AUX.3 alone by a diagnostic run of that
+  rule on each whole GDS (run r20: none left on either grade).
+- The least margins over the clock-port transition range are small: hold
+  +2.0 ps at FF on the 1.0 GHz grade (from `clk` to `cfg_clk`), and setup
+  +7.3 ps at SS on the 1.2 GHz grade (with `cfg_clk` at 60 ps and `clk` at
+  5 ps, on the crossing paths that the open clock tree check names); its
+  least hold is +5.4 ps. The integration notes ask the die's flat timing to
+  include those paths.
 - The stand-alone constraints give each corner's mean clock arrival as one
   number, where sign-off's helper takes a register's: on the 1.0 GHz layout
   the output budgets at SS differ by 2.3 ps from those of `constraints/`, and
   `make handoff-timing` allows 3.0 ps.
-- The 1.2 GHz grade's open items above; its simulator, unit and long bench
+- The 1.2 GHz grade's open own check above; its simulator, unit and long bench
   runs are those of the RTL, which both grades share, and CI builds only the
   1.0 GHz grade's layout.
 - The east pins below the flit bands are placed from release 1.0's pin table,
