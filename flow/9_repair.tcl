@@ -5,6 +5,7 @@ set stage_corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_chains.tcl]
+source [file join [file dirname [info script]] crossing_skew.tcl]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set drc_report [file join $report_dir 9_repair_drc.rpt]
@@ -24,6 +25,10 @@ if {$routed_slew_margin ne ""} {
   set_case_analysis 0 [get_ports scan_en]
 }
 set_clock_chains $block
+# Clock each crossing register near its own partners, where the grade asks for it
+if {[llength $crossing_skew_cells] > 0} {
+  set_crossing_skew $block $crossing_skew_cells $crossing_skew_margin $crossing_skew_chain_buffer
+}
 if {[worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }

@@ -47,7 +47,7 @@ $(FLOW_DIR)/views/fakeregfile_128x64.lef: $(FLOW_PLATFORM)/lef/fakeregfile_128x6
 6_cts_inputs := $(FLOW_DIR)/5_groute.odb flow/6_cts.tcl flow/clock_chains.tcl
 7_groute_inputs := $(FLOW_DIR)/6_cts.odb flow/7_groute.tcl
 8_route_inputs := $(FLOW_DIR)/7_groute.odb flow/8_route.tcl flow/clock_chains.tcl
-9_repair_inputs := $(FLOW_DIR)/8_route.odb flow/9_repair.tcl flow/clock_chains.tcl
+9_repair_inputs := $(FLOW_DIR)/8_route.odb flow/9_repair.tcl flow/clock_chains.tcl flow/crossing_skew.tcl
 
 # Content stamps
 # A stage runs again only when the content of one of its inputs, the tool version or the

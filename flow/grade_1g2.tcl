@@ -18,3 +18,15 @@ set routed_slew_margin 10
 # that path's resistance; the extra M6 pads stand over the macros, clear of the bit bands.
 set macro_strap_width 0.312
 set macro_via58_rows 4
+
+# Clock of the cfg_clk registers
+# Levelling the means of the crossing registers left single ones up to 20.3 ps from their
+# partners' mean at SS (run r21). An SLVT chain scales from FF to SS as the clk tree does,
+# and a delay cell on each cfg_clk register places it by a few ps (crossing_skew.tcl).
+set crossing_skew_cells {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R
+  BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
+  HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+  HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+set crossing_skew_chain_buffer BUFx4_ASAP7_75t_SL

@@ -141,6 +141,15 @@ set macro_clock_max_skew 20
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
   HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Delay cells, the first of them the one that is set first, of which one clocks each
+# cfg_clk register so that one that exchanges data with clk registers sits near its own
+# partners' mean arrival (crossing_skew.tcl); empty where the chain's levelling of the means
+# suffices, as in the released grade
+set crossing_skew_cells {}
+# The chain is then set for the register that needs the earliest clock, this many ps
+# earlier still, and made of these buffers
+set crossing_skew_margin 0
+set crossing_skew_chain_buffer $balance_buffer
 
 # Timing repair, in ps
 set setup_margin 0

@@ -1,6 +1,6 @@
 # Damage a routed design for the clock check's negative test
 # Each damage swaps clock buffers to the same cells in RVT, which have the same outline
-# and pins as the LVT ones, so the wiring stays whole and the layout can be extracted;
+# and pins as the LVT and SLVT ones, so the wiring stays whole and the layout can be extracted;
 # only the buffers' delays change.
 
 read_db $::env(DAMAGE_INPUT)
@@ -8,15 +8,15 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set damage $::env(DAMAGE_KIND)
 
-# Swap the given instances from LVT to RVT
+# Swap the given instances from LVT or SLVT to RVT
 proc slow_down {db instances what} {
   set swapped 0
   foreach inst $instances {
     set name [[$inst getMaster] getName]
-    if {![string match *_ASAP7_75t_L $name]} {
+    if {![string match *_ASAP7_75t_L $name] && ![string match *_ASAP7_75t_SL $name]} {
       continue
     }
-    set slower [$db findMaster [regsub {_L$} $name _R]]
+    set slower [$db findMaster [regsub {_S?L$} $name _R]]
     if {$slower eq "NULL"} {
       error "no RVT twin of $name"
     }
@@ -24,7 +24,7 @@ proc slow_down {db instances what} {
     incr swapped
   }
   if {$swapped == 0} {
-    error "no LVT $what to damage"
+    error "no LVT or SLVT $what to damage"
   }
   puts "Swapped $swapped $what to RVT"
 }
