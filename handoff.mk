@@ -204,12 +204,27 @@ clock-port-margin: $(BUILD)/flow/final.def $(HANDOFF_SEQUENTIAL_LIBS)
 	$(clock_margin_env) scripts/clock_port_margin.sh $< \
 	    $(CLOCK_MARGIN_SPEF) $(CLOCK_MARGIN_DIR)/range $(CLOCK_TRANSITION_RANGE) 2>&1 | tee $(CLOCK_MARGIN_DIR)/range.log
 
-# A 100 ps transition on cfg_clk against 5 ps on clk costs more hold than the layout has at FF.
+# Two bad ranges. A 100 ps transition on cfg_clk against 5 ps on clk costs more hold than
+# the 1.0 GHz grade's layout has at FF; on the 1.2 GHz grade's layout of run r21 it did not
+# (a listed miss, kept). 250 ps on cfg_clk against 5 ps on clk leaves both grades' layouts
+# with a negative slack: at 150 ps the 1.2 GHz grade's setup at SS was already -2.9 ps.
 clock-port-margin-negative: $(BUILD)/flow/final.def $(HANDOFF_SEQUENTIAL_LIBS)
 	@mkdir -p $(CLOCK_MARGIN_DIR)
+	@status=0; \
 	if $(clock_margin_env) scripts/clock_port_margin.sh $< \
 	    $(CLOCK_MARGIN_SPEF) $(CLOCK_MARGIN_DIR)/negative 5 100 > $(CLOCK_MARGIN_DIR)/negative.log 2>&1; then \
-	    echo "FAIL  the margin check passed a range that has a negative slack"; exit 1; \
+	    echo "FAIL  the margin check passed the range 5 to 100 ps"; status=1; \
+	elif grep -q "^FAIL  .*hold -" $(CLOCK_MARGIN_DIR)/negative.log; then \
+	    echo "pass  the margin check fails at 5 to 100 ps, on a negative hold slack"; \
 	else \
-	    grep -q "^FAIL  .*hold -" $(CLOCK_MARGIN_DIR)/negative.log && echo "pass  the margin check fails at 5 to 100 ps"; \
-	fi
+	    echo "FAIL  the margin check failed at 5 to 100 ps without a negative hold slack"; status=1; \
+	fi; \
+	if $(clock_margin_env) scripts/clock_port_margin.sh $< \
+	    $(CLOCK_MARGIN_SPEF) $(CLOCK_MARGIN_DIR)/negative_wide 5 250 > $(CLOCK_MARGIN_DIR)/negative_wide.log 2>&1; then \
+	    echo "FAIL  the margin check passed the range 5 to 250 ps"; status=1; \
+	elif grep -Eq "^FAIL  .*(setup|hold) -" $(CLOCK_MARGIN_DIR)/negative_wide.log; then \
+	    echo "pass  the margin check fails at 5 to 250 ps, on a negative slack"; \
+	else \
+	    echo "FAIL  the margin check failed at 5 to 250 ps without a negative slack"; status=1; \
+	fi; \
+	exit $$status
