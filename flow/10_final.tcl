@@ -4,6 +4,7 @@ set stage_input [file join $::env(FLOW_BUILD) 9_repair.odb]
 set stage_corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] crossing_skew.tcl]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set drc_report [file join $report_dir final_drc.rpt]
@@ -22,9 +23,7 @@ if {$routed_slew_margin ne ""} {
 }
 # Hold is repaired only where it fails, since the repair also pads the ends that meet it
 # narrowly, with up to 0.6% of the cell area a call.
-if {[worst_slack -min] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin
-}
+repair_hold
 join_fences
 detailed_placement
 global_route -end_incremental

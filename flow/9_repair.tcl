@@ -26,17 +26,18 @@ if {$routed_slew_margin ne ""} {
 }
 set_clock_chains $block
 # Clock each crossing register near its own partners, where the grade asks for it
+# The cells move registers off the mean arrival, so the register from which the port
+# budgets count is picked again, as sign-off picks it.
 if {[llength $crossing_skew_cells] > 0} {
   set_crossing_skew $block $crossing_skew_cells $crossing_skew_margin $crossing_skew_chain_buffer
+  read_sdc $::env(FLOW_SDC)
 }
 if {[worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
 # Hold is repaired only where it fails, since the repair also pads the ends that meet it
 # narrowly, with up to 0.6% of the cell area a call.
-if {[worst_slack -min] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin
-}
+repair_hold
 join_fences
 detailed_placement
 global_route -end_incremental

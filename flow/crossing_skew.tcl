@@ -161,3 +161,21 @@ proc set_crossing_skew {block cells margin chain_buffer} {
   puts [format "Crossing skew: %d delay cells, worst %+.1f ps at the slow corner and %+.1f at the fast one" \
     [dict size $buffers] $slow $fast]
 }
+
+# Repair hold where it fails, with the hold uncertainty from clk to cfg_clk raised to the
+# grade's crossing_hold_uncertainty where it gives one
+# With each cfg_clk register level with its partners, those paths keep only the repair's
+# margin, and the die may give cfg_clk a slower transition than clk at their ports, which
+# clocks cfg_clk later still; the constraints are read again afterwards.
+proc repair_hold {} {
+  global hold_margin crossing_hold_uncertainty
+  if {$crossing_hold_uncertainty ne ""} {
+    set_clock_uncertainty -from [get_clocks clk] -to [get_clocks cfg_clk] -hold $crossing_hold_uncertainty
+  }
+  if {[worst_slack -min] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  if {$crossing_hold_uncertainty ne ""} {
+    read_sdc $::env(FLOW_SDC)
+  }
+}

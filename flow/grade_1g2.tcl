@@ -30,3 +30,13 @@ set crossing_skew_cells {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L B
   HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
   HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 set crossing_skew_chain_buffer BUFx4_ASAP7_75t_SL
+
+# Hold from clk to cfg_clk over the clock ports' transition range
+# The die keeps each clock port between 5 and 60 ps. With the cfg_clk registers level with
+# their clk partners, clk to cfg_clk hold came out -2.5 ps at FF with clk at 5 ps and cfg_clk
+# at 60 ps (run r23), where the repair had left them 4 to 5 ps at the constraints' driving
+# cells; repairing at those transitions instead broke setup at the driving cells (run r24).
+# So hold is repaired with the constraints' 35 ps of uncertainty between the clocks and
+# 12 ps more: cfg_clk at 60 ps rather than 5 ps took 7 ps of those paths' hold at FF (run
+# r23), and clk at 5 ps rather than at its driving cell takes more.
+set crossing_hold_uncertainty 47

@@ -154,6 +154,9 @@ set crossing_skew_chain_buffer $balance_buffer
 # Timing repair, in ps
 set setup_margin 0
 set hold_margin 5
+# Hold uncertainty from clk to cfg_clk, in ps, at which hold is repaired; empty to keep the
+# constraints' (crossing_skew.tcl)
+set crossing_hold_uncertainty {}
 # Slew repair on the routed wires, in percent of each limit kept in hand; empty for none
 set routed_slew_margin {}
 
