@@ -7,9 +7,9 @@
 # mean arrival of each clock at the registers, early and late, measured in ps on the routed layout
 # at that corner.
 set mean_arrivals {
-    SS {clk {226.0 266.7} cfg_clk {230.1 267.5}}
-    TT {clk {168.5 197.9} cfg_clk {170.2 196.8}}
-    FF {clk {136.7 159.9} cfg_clk {136.1 156.6}}
+    SS {clk {226.0 266.7} cfg_clk {229.9 267.3}}
+    TT {clk {168.5 197.9} cfg_clk {170.1 196.7}}
+    FF {clk {136.7 159.9} cfg_clk {136.0 156.5}}
 }
 if {![info exists ::hv_slicer_corner] || ![dict exists $mean_arrivals $::hv_slicer_corner]} {
     error "set hv_slicer_corner to one of [dict keys $mean_arrivals] before reading these constraints"
