@@ -207,7 +207,8 @@ clock-port-margin: $(BUILD)/flow/final.def $(HANDOFF_SEQUENTIAL_LIBS)
 # Two bad ranges. A 100 ps transition on cfg_clk against 5 ps on clk costs more hold than
 # the 1.0 GHz grade's layout has at FF; on the 1.2 GHz grade's layout of run r21 it did not
 # (a listed miss, kept). 250 ps on cfg_clk against 5 ps on clk leaves both grades' layouts
-# with a negative slack: at 150 ps the 1.2 GHz grade's setup at SS was already -2.9 ps.
+# with a negative slack: the check run by hand at 5 to 150 ps on the 1.2 GHz grade's layout
+# of run r21 gave -2.9 ps of setup at SS already.
 clock-port-margin-negative: $(BUILD)/flow/final.def $(HANDOFF_SEQUENTIAL_LIBS)
 	@mkdir -p $(CLOCK_MARGIN_DIR)
 	@status=0; \
