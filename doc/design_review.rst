@@ -8,7 +8,7 @@ finding below has a failing case, its severity, the fix (or the reason for
 none) and the test or run that covers it. A second reading of the plan added
 R17 to R19, the first layout added R20, and a reading of the signed-off
 block for its hand-off to the die added R21 to R27. A reading of the plan for the
-1.2 GHz grade added R28 to R32, and the grade's layouts R33 to R40. Test names are
+1.2 GHz grade added R28 to R32, and the grade's layouts R33 to R43. Test names are
 the testbench's runs (``+test=NAME``); run names are the records in ``runs/``.
 
 .. list-table::
@@ -354,3 +354,47 @@ the testbench's runs (``+test=NAME``); run names are the records in ``runs/``.
        the driver of each net with a pin over 90% of its limit on the
        extracted wires, in rounds, before its hold repair and routing.
      - Sign-off ``electrical`` of ``hv_slicer-1g2`` (runs r20 and r21).
+   * - R41
+     - On the grade's layout a ``cfg_clk`` register that exchanges data with
+       ``clk`` registers was clocked +20.3 ps from its partners' mean at SS,
+       against the clock tree check's 10 ps (run r21). The chain levelled only
+       the means of all crossing registers; its LVT buffers and the compact
+       ``cfg_clk`` tree are all cells and slowed more from FF to SS than the
+       ``clk`` tree with its long wires (the means came out 9 ps apart at SS
+       when level at FF); and the partners of different registers sit on
+       ``clk`` branches that spread over 25 ps at SS.
+     - medium
+     - Where the grade asks for it, the post-route repair stage builds the
+       ``cfg_clk`` chain of SLVT buffers and gives every ``cfg_clk`` register
+       a delay cell of its own, chosen among 25 kinds of buffer and delay cell
+       so that a crossing register sits nearest its own partners' mean at both
+       corners and any other nearest the crossing registers' mean
+       (``flow/crossing_skew.tcl``). The released grade keeps its chain.
+     - The clock tree check and its negative test on ``hv_slicer-1g2``:
+       +4.7 ps at SS and −4.2 ps at FF (run r23).
+   * - R42
+     - The clock-port margin's negative test, the range 5 to 100 ps, left
+       every slack of the grade's layout positive (least hold +3.3 ps at FF,
+       run r21), so the test could not show that the check fails there.
+     - low
+     - The case stays, and a second case, 250 ps on ``cfg_clk`` against 5 ps
+       on ``clk``, must fail with a negative slack on either grade. The check
+       run by hand at 5 to 150 ps on run r21's layout gave −2.9 ps of setup
+       at SS already.
+     - ``make clock-port-margin-negative`` on both grades (runs r23 and r24).
+   * - R43
+     - With the ``cfg_clk`` registers level with their partners (R41), the
+       crossing paths lost the few ps that early ``cfg_clk`` registers had
+       given them, and two misses showed only over the clock-port transition
+       range (run r23): hold −2.5 ps at FF from ``clk`` into
+       ``u_axi.s_axi_rdata[11]`` with ``clk`` at 5 ps and ``cfg_clk`` at 60 ps,
+       and setup −12.0 ps at SS from ``cfg_rst_n``, whose path had taken a
+       28 ps hold buffer: the post-route stage had read the constraints before
+       the delay cells moved the register from which that port's budget
+       counts, and repaired a hold miss that sign-off does not see.
+     - high
+     - The post-route stage reads the constraints again once the delay cells
+       are set, and the grade's post-route stages time and repair the layout
+       with ``clk`` at 5 ps and ``cfg_clk`` at 60 ps, the end of the range that
+       leaves the crossing paths least, in place of the driving cells.
+     - ``make clock-port-margin`` on ``hv_slicer-1g2`` (run r24).

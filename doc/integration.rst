@@ -33,21 +33,21 @@ To choose a grade, the die top takes that grade's views and clocks:
    * - ``clk`` and ``cfg_clk``
      - 1.0 GHz and 500 MHz
      - 1.2 GHz and 600 MHz
-   * - Sign-off (runs r21 and r22)
+   * - Sign-off (runs r22 and r24)
      - ``hv_slicer``, passed
-     - ``hv_slicer-1g2``, passed; one own check open (see the README)
+     - ``hv_slicer-1g2``, passed, and every own check
    * - Power on the workload, macros at the specification's 2.0 and 4.0 mW
      - 178.2 mW (run r16)
-     - 205.9 mW (run r21)
+     - 206.3 mW (run r24)
    * - Power with the macros scaled to the clock, 2.4 and 4.8 mW (estimate)
      - not applicable
-     - about 219.5 mW
+     - about 219.8 mW
    * - Current a feed point a rail, 30 points, 0.7 V (estimate)
      - 8.5 mA
      - 10.5 mA
    * - The block's own drop, ``VDD`` / ``VSS``
      - 2.57% / 2.04% (run r16)
-     - 2.65% / 2.36% with the macros at 2.4 and 4.8 mW (run r21)
+     - 2.65% / 2.39% with the macros at 2.4 and 4.8 mW (run r24)
 
 The faster grade draws about a fifth more current through the same 30 feed
 points a rail, so the die's own drop to those points rises by as much: check
@@ -144,16 +144,16 @@ and an M9 strap of the rail cross (60 points in all, listed in
 
    * - Figure (TT)
      - 1.0 GHz grade (run r16)
-     - 1.2 GHz grade (run r21)
+     - 1.2 GHz grade (run r24)
    * - Power on the testbench's sustained workload
      - 178.2 mW, of which 134.3 mW in the macros (estimate)
-     - 205.9 mW, of which 152.8 mW in the macros (estimate)
+     - 206.3 mW, of which 152.8 mW in the macros (estimate)
    * - Static drop on ``VDD``
      - 2.57% (18.0 mV)
      - 2.54% (17.8 mV); 2.65% with the macros at 2.4 and 4.8 mW
    * - Static drop on ``VSS``
      - 2.04%
-     - 2.36%; 2.36% with the macros at 2.4 and 4.8 mW
+     - 2.38%; 2.39% with the macros at 2.4 and 4.8 mW
 
 The specification allows 3% a rail for the block alone. The die's own drop
 adds to these figures.
@@ -188,11 +188,11 @@ corner. ``make clock-port-margin`` times the final layout at the four ends of
 that range in both modes. On the 1.0 GHz grade (run r18) no slack goes
 negative, the least setup is +45.2 ps at SS and the least hold +2.0 ps at FF,
 on paths from ``clk`` to ``cfg_clk`` with 5 ps at ``clk`` and 60 ps at
-``cfg_clk``. On the 1.2 GHz grade (run r21) no slack goes negative either; the
-least setup is +7.3 ps at SS, with 5 ps at ``clk`` and 60 ps at ``cfg_clk``,
-and the least hold +5.4 ps at FF. On that grade the ``cfg_clk`` registers that
-exchange data with ``clk`` registers are clocked up to 20.3 ps after their
-partners' mean at SS, twice the project's own bound (see the README). Include
+``cfg_clk``. On the 1.2 GHz grade (run r24) no slack goes negative either; the
+least setup is +13.4 ps and the least hold +5.4 ps. On that
+grade each ``cfg_clk`` register has a delay cell of its own that places it
+near the mean clock arrival of the ``clk`` registers it exchanges data with,
+within +5.0 ps at SS and −4.0 ps at FF (run r24). Include
 those paths in the die's flat timing, because these margins are thin.
 
 .. list-table::
@@ -210,14 +210,14 @@ those paths in the die's flat timing, because these margins are thin.
      - 254.2
      - 185.8
      - 146.5
-   * - ``clk``, 1.2 GHz grade (run r21)
+   * - ``clk``, 1.2 GHz grade (run r24)
      - 246.4
      - 183.2
      - 148.3
    * - ``cfg_clk``, 1.2 GHz grade
-     - 257.2
-     - 187.4
-     - 146.8
+     - 248.6
+     - 183.4
+     - 146.3
 
 The macros' branch of the ``clk`` tree is clocked ahead of the registers
 (about 33 ps at FF) to give the macro inputs their hold. The timing models

@@ -431,7 +431,11 @@ with a chain in front of it that sets their mean arrival ahead of the
 registers', to cover the macros' 50 ps input hold without costing their read
 paths. A second chain delays ``cfg_clk`` to the arrival of the ``clk``
 registers it exchanges data with. Both chains are set on estimated wires after
-the tree and again on extracted wires after routing.
+the tree and again on extracted wires after routing. In the 1.2 GHz grade the
+mean alone left single ``cfg_clk`` registers up to 20 ps from their own
+partners at SS, so there the chain is of SLVT buffers and every ``cfg_clk``
+register gets a delay cell of its own, chosen to place it near its partners'
+mean arrival at both corners (design review R41).
 
 .. list-table::
    :header-rows: 1

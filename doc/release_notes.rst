@@ -21,7 +21,7 @@ Changes
 * Both grades place the east pins below the flit bands from release 1.0's pin
   table, and keep logic out of the mouths of the macro pin channels.
 * The 1.2 GHz grade's own layout settings (``flow/grade_1g2.tcl``): repair may
-  use SLVT cells (8.3% of the cells), slew is repaired again on the routed
+  use SLVT cells (8.2% of the cells after layout), slew is repaired again on the routed
   wires, and the macro grids have wider M5 straps and more cuts up to M8.
 * Its sign-off is ``signoff run signoff/hv_slicer.toml -D grade=1g2``
   (``make signoff-1g2``), named ``hv_slicer-1g2``, with goals on the period and
@@ -30,6 +30,15 @@ Changes
 * Its hand-off views are in ``handoff/1g2/``, with the same file names as the
   released ones. The stand-alone constraints of each grade give its clocks as
   numbers.
+* The 1.2 GHz grade builds its ``cfg_clk`` chain of SLVT buffers and gives
+  every ``cfg_clk`` register a delay cell of its own, chosen so that a
+  register that exchanges data with ``clk`` registers sits near its own
+  partners' mean clock arrival at both corners (design review R41,
+  ``flow/crossing_skew.tcl``). Its post-route stages read the constraints
+  again after those cells, and repair hold from ``clk`` to ``cfg_clk`` with
+  12 ps more uncertainty than the constraints give, for the clock ports'
+  transitions (R43). The 1.0 GHz grade's layout is unchanged.
+* The clock-port margin's negative test adds the range 5 to 250 ps (R42).
 * Generated pages are written into the build folder, and a sign-off run no
   longer edits tracked files; ``make release-pages`` copies them in.
 * The final stage finds every router M1 wire that widens a cell pin's M1 arm on
@@ -46,36 +55,42 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - 1.0 GHz grade (runs r16, r18, r22)
-     - 1.2 GHz grade (run r21)
+     - 1.0 GHz grade (runs r16, r18, r22, r24)
+     - 1.2 GHz grade (run r24)
    * - Worst setup, func, SS / TT / FF (ps)
      - +45.3 / +239.8 / +297.0
-     - +25.6 / +112.3 / +153.2
+     - +25.6 / +95.2 / +133.7
    * - Worst hold, func and shift, SS / TT / FF (ps)
      - +20.5 / +13.1 / +6.6
-     - +18.3 / +11.5 / +5.4
+     - +19.3 / +11.2 / +5.4
    * - Worst setup, shift, SS / TT / FF (ps)
      - +5,504.5 / +5,658.5 / +5,740.8
-     - +5,517.2 / +5,665.2 / +5,750.0
+     - +5,517.1 / +5,667.6 / +5,750.8
    * - Power on the workload
      - 178.2 mW
-     - 205.9 mW (about 219.5 mW with the macros scaled to the clock)
+     - 206.3 mW (about 219.8 mW with the macros scaled to the clock)
    * - Static drop, ``VDD`` / ``VSS``
      - 2.57% / 2.04%
-     - 2.65% / 2.36% at 2.4 and 4.8 mW a macro
+     - 2.65% / 2.39% at 2.4 and 4.8 mW a macro
    * - Cells after layout, SLVT
      - 56,208, none
-     - 59,568, 4,960
+     - 60,955, 5,021
+   * - Least setup / hold over the clock-port range (ps)
+     - +45.2 / +2.0
+     - +13.4 / +5.4
+   * - ``cfg_clk`` crossing registers from their partners' mean, SS / FF (ps)
+     - −8.4 / −5.6
+     - +5.0 / −4.0
 
 What is open
 ~~~~~~~~~~~~
 
 Nothing is open in sign-off for either grade, and ``signoff/pending`` is
-empty. The 1.2 GHz grade fails one of the project's own checks: its ``cfg_clk``
-registers that exchange data with ``clk`` registers are clocked up to 20.3 ps
-from their partners' mean at SS, where the project's bound is 10 ps; sign-off
-times those paths and passes, and the least setup over the clock-port range is
-+7.3 ps. The weaknesses of release 1.0 stand, each listed in the README.
+empty, and every own check passes on both grades. One negative test is a
+listed miss on the 1.2 GHz grade: the clock-port margin check at 5 to 100 ps
+keeps every slack positive on its layout, so that case, which must fail, does
+not; the added case at 5 to 250 ps fails on both grades as it must. The weaknesses of release 1.0 stand, each listed in the
+README.
 
 Release 1.0
 -----------

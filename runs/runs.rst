@@ -215,3 +215,21 @@ otherwise; area is standard-cell area.
      - 4 / 14
      - 0 (routing and deck)
      - 8,278.7 / 8,475.6
+   * - `r23 <r23_1g2_crossing_skew.rst>`_
+     - c6c394c
+     - 1.2 GHz grade with a delay cell on each ``cfg_clk`` register, sign-off with ``--record`` PASS; own clock-port margin fails
+     - +17.7
+     - 0
+     - +5.4
+     - 14
+     - 0 (routing and deck)
+     - 8,583.9
+   * - `r24 <r24_1g2_signoff.rst>`_
+     - 9ef38ef (1.2 GHz); c6c394c (1.0 GHz, ``--release``)
+     - both grades, sign-off PASS; 1.2 GHz with ``--record`` and every own check passing
+     - +45.3 / +25.6
+     - 0
+     - +6.6 / +5.4
+     - 4 / 14
+     - 0 (routing and deck)
+     - 8,278.7 / 8,583.4

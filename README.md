@@ -11,10 +11,11 @@ event counters over AXI4-Lite at 500 MHz. The block is flat ASAP7 with 18 SRAM
 macros, built once and placed sixteen times on the die.
 
 The block comes in two grades from the same RTL and scripts: **release 1.0**,
-the 1.0 GHz grade, signed off again after the change below (runs r18 and r22),
-and the **1.2 GHz grade** of release 1.1, which carries 960 Gb/s a cut in the
-same outline, pins, reserved M7 tracks and supply straps, and passes sign-off
-(runs r21 and r22) with one of its own checks open (see below). See
+the 1.0 GHz grade, signed off again after the change below (runs r18, r22 and
+r24), and the **1.2 GHz grade** of release 1.1, which carries 960 Gb/s a cut in
+the same outline, pins, reserved M7 tracks and supply straps, and passes
+sign-off and every own check (run r24); one negative test is a listed miss
+(see below). See
 [doc/release_notes.rst](doc/release_notes.rst).
 
 ![Routed layout of the 1.0 GHz grade](doc/layout.png)
@@ -25,31 +26,44 @@ same outline, pins, reserved M7 tracks and supply straps, and passes sign-off
 
 Figures of the 1.0 GHz grade come from run r22, `make signoff
 SIGNOFF_ARGS=--release` on a clean checkout of commit 46268e3 with an empty home
-folder and an empty build folder; they equal those of runs r16 and r18, and the
-final stage's changes of this release leave its DEF unchanged (run r20). Its verdict is `SIGNOFF PASS hv_slicer: 30 passed; not applicable:
-frozen, antenna, levels, faults`, and every own check and negative test passed.
-Figures of the 1.2 GHz grade come from run r21, the sign-off with `--record`
-on the grade's layout of commit 46268e3, which gave `SIGNOFF PASS
-hv_slicer-1g2: 29 passed`; run r22 repeated it with `make signoff-1g2 SIGNOFF_ARGS=--release` on a clean
-checkout of the same commit with an empty home, on that layout, and gave
-`SIGNOFF PASS hv_slicer-1g2: 30 passed; not applicable: frozen, antenna,
-levels, faults`. The run records are in
-[runs/](runs/runs.rst).
+folder and an empty build folder; they equal those of runs r16 and r18. Run r24
+repeated it on a clean checkout of commit c6c394c, with an empty home and build
+folder: `SIGNOFF PASS hv_slicer: 30 passed; not applicable: frozen, antenna,
+levels, faults`, with the same figures, and every own check and negative test
+passed (one negative test was run again by hand after this work's own probe
+stopped its timing sessions; see the record). The changes of this release after
+46268e3 leave the grade's final DEF unchanged, byte for byte (runs r20, r23 and
+r24, the last on the scripts of commit 9fbd4d4).
+Figures of the 1.2 GHz grade come from run r24, `make signoff-1g2
+SIGNOFF_ARGS=--record` on commit 9ef38ef: `SIGNOFF PASS hv_slicer-1g2: 29
+passed; not applicable: frozen, antenna, levels, faults, record`, then the
+second `ir` run and every own check of the grade, all passing; of the
+negative tests, all but the clock-port margin's 5 to 100 ps case failed on
+their bad inputs as they must (that case is a listed miss below), and the
+routed layout check's negative test had caught each of its first 10 faults
+but had not finished when these notes were written.
+The grade's sign-off was not repeated with `--release` on this layout: a run
+of it on a clean checkout of commit cbddedc, with this layout copied in, had
+passed every check up to `power` when these notes were written, and its
+verdict is not counted here. Run r22 gave `SIGNOFF PASS hv_slicer-1g2: 30
+passed` with `--release` on the grade's earlier layout.
+The run records are in [runs/](runs/runs.rst).
 
 | Target (specification) | 1.0 GHz grade | 1.2 GHz grade | Source |
 |---|---|---|---|
 | `clk` at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, +45.3 ps worst setup | 833.3 ps, +25.6 ps worst setup | sign-off `slack` |
 | Hold at FF, 10 ps uncertainty | +6.6 ps | +5.4 ps | sign-off `slack` |
-| Clock ports at 5 to 60 ps of transition | least hold +2.0 ps, least setup +45.2 ps | least hold +5.4 ps, least setup +7.3 ps (run r21) | own `clock-port-margin` |
+| Clock ports at 5 to 60 ps of transition | least hold +2.0 ps, least setup +45.2 ps | least hold +5.4 ps, least setup +13.4 ps | own `clock-port-margin` |
+| `cfg_clk` registers within 10 ps of their `clk` partners' mean (the project's own bound) | −8.4 ps SS, −5.6 ps FF at worst | +5.0 ps SS, −4.0 ps FF at worst | own `check-clocks` |
 | Cut latency exactly 6 cycles | 6 in all 12 runs | 6 in all 12 runs | sign-off `bench` |
 | Throughput on the workload | 800 Gb/s | 960 Gb/s (at least 960) | sign-off `bench`, `goals` |
-| Cells (72,000 planned, at most 108,000 synthesized) | 35,964 synthesized, 56,208 after layout | 35,744 synthesized, 59,568 after layout | sign-off `size` |
+| Cells (72,000 planned, at most 108,000 synthesized) | 35,964 synthesized, 56,208 after layout | 35,744 synthesized, 60,955 after layout | sign-off `size` |
 | Outline 311.148 x 103.680 um, pins and straps of release 1.0 | as released | equal abstract, equal pin table | own `check-abstract-released`, `check-pages` |
-| SLVT at most 25% of cells | 0% | 8.3% (4,960 cells) | own floorplan check |
+| SLVT at most 25% of cells | 0% | 8.2% after layout (5,021 cells); 12.5% at placement | own floorplan check (placement) |
 | Every third M7 track left empty | yes | yes | own floorplan and abstract checks |
 | Scan chains of at most 600 flops | 32 chains, at most 323 | 32 chains, at most 323 | own scan shift |
-| Static drop at most 3% a rail | 2.57% `VDD`, 2.04% `VSS` | 2.65% `VDD`, 2.36% `VSS` with the macros at 2.4 and 4.8 mW | sign-off `ir`; the grade's own `ir` run |
-| Power on the workload (macros at 2.0 and 4.0 mW) | 178.2 mW | 205.9 mW | sign-off `power` |
+| Static drop at most 3% a rail | 2.57% `VDD`, 2.04% `VSS` | 2.65% `VDD`, 2.39% `VSS` with the macros at 2.4 and 4.8 mW (2.54% / 2.38% at 2.0 and 4.0 mW) | sign-off `ir`; the grade's own `ir` run |
+| Power on the workload (macros at 2.0 and 4.0 mW) | 178.2 mW | 206.3 mW | sign-off `power` |
 | Electrical limits | met | met | sign-off `electrical` |
 | DRC and LVS | 0 markers in the drawn windows; 0 opens and shorts | 0 markers in the drawn windows; 0 opens and shorts | sign-off `drc`, `lvs` |
 
@@ -97,7 +111,7 @@ Closed:
 
 - Specification ([doc/interface.rst](doc/interface.rst)), plan
   ([doc/plan.rst](doc/plan.rst)), review table
-  ([doc/design_review.rst](doc/design_review.rst), R1 to R40), integration
+  ([doc/design_review.rst](doc/design_review.rst), R1 to R43), integration
   notes, pin order and the bus plans of both grades
   ([doc/bus_plan.rst](doc/bus_plan.rst),
   [doc/bus_plan_1g2.rst](doc/bus_plan_1g2.rst)), the last three generated
@@ -107,17 +121,34 @@ Closed:
   model, testbench, macro and cell models (locked), unit benches.
 - The layout from synthesis to GDS for both grades, one script a stage with a
   checkpoint each; the faster grade's settings are in `flow/grade_1g2.tcl`.
-- The 1.0 GHz grade: sign-off with `--release` passes (runs r18 and r22), and
-  every own check and negative test passes.
-- The 1.2 GHz grade: sign-off passes (run r21; with `--release`, run r22), with timing at
-  833.3 ps in both modes and at every corner, the slew limits, no DRC marker
-  in the drawn windows, 960 Gb/s, the drop at its own macro power (2.65%),
-  SLVT within 25%, the same outline, pins and straps, and its hand-off views.
-  Its two items of release 1.1's first sign-off, two repeaters over the slew
-  limit and one V0.M1.AUX.3 marker, were mended in the final stage (run r20,
-  design review R39 and R40), and `signoff/pending` is empty.
+- The 1.0 GHz grade: sign-off with `--release` passes (runs r18, r22 and r24),
+  and every own check and negative test passes.
+- The 1.2 GHz grade: sign-off passes (run r24), with timing at 833.3 ps in
+  both modes and at every corner, the slew limits, no DRC marker in the drawn
+  windows, 960 Gb/s, the drop at its own macro power (2.65%), SLVT within 25%,
+  the same outline, pins and straps, and its hand-off views; every own check
+  of the grade passes, and every negative test that finished but the one
+  listed as open (run r24).
+  - Its own clock tree check had failed: a `cfg_clk` register that exchanges
+    data with `clk` registers was clocked +20.3 ps from its partners' mean at
+    SS, against the project's 10 ps (run r21). The grade now builds the
+    `cfg_clk` chain of SLVT buffers and gives every `cfg_clk` register a
+    delay cell of its own, chosen to place it near its own partners' mean at
+    both corners (design review R41): +5.0 ps at SS and −4.0 ps at FF (run
+    r24).
+  - Levelling those registers first cost the crossing paths their margin over
+    the clock-port transition range (hold −2.5 ps, setup −12.0 ps, run r23);
+    the flow now reads the constraints again after the delay cells and
+    repairs hold from `clk` to `cfg_clk` with 12 ps more uncertainty (R43):
+    least setup +13.4 ps and least hold +5.4 ps (run r24).
+  - The clock-port margin's negative test had no bad input on this grade; it
+    keeps its range of 5 to 100 ps and adds 5 to 250 ps, which fails on both
+    grades as it must (R42, run r24).
+  - Its two items of release 1.1's first sign-off, two repeaters over the slew
+    limit and one V0.M1.AUX.3 marker, were mended in the final stage (run r20,
+    design review R39 and R40).
 - CI (`.ci/run`, CI PASS in 8 minutes 51 seconds on a clean checkout of
-  commit 46268e3 with an empty home, while other runs shared the machine):
+  commit 91a231c with an empty home, while other runs shared the machine):
   sign-off's lock, design, bench, coverage and mutants checks,
   the flow of the 1.0 GHz grade through global placement with its own checks,
   equivalence of the placed netlist, the early sign-off run, the scan shift
@@ -125,19 +156,17 @@ Closed:
 
 Open:
 
-- The 1.2 GHz grade fails one own check, so its `make signoff-1g2` ends with a
-  failure although the sign-off command passes: the clock tree check's bound
-  of 10 ps between each `cfg_clk` register that exchanges data with `clk`
-  registers and their mean clock arrival (the project's own bound; the
-  specification bounds the ports at 25 ps, which every crossing path's
-  timing includes). At SS the worst is +20.3 ps, at FF −6.0 ps: the two trees
-  scale differently between the corners on this grade, and the delay chain
-  levels only the means (run r21). No fix was tried. The check's negative
-  test fails with it, since its unchanged case must pass first.
-- The clock-port margin's negative test (the range 5 to 100 ps) is no bad
-  input on the 1.2 GHz grade: every slack stays positive there (least setup
-  +2.2 ps, least hold +3.3 ps), so that negative test fails on the grade
-  (run r21). The grade's other own checks and negative tests pass (run r21).
+- The clock-port margin's negative case at 5 to 100 ps is still no bad input
+  on the 1.2 GHz grade: its layout keeps every slack positive there (run
+  r24), so that case fails and `make signoff-1g2` ends with a failure
+  although the sign-off command and every own check pass. The case stays, as
+  a listed miss; the added case at 5 to 250 ps fails on both grades as it
+  must.
+- The routed layout check's negative test on the 1.2 GHz grade's present
+  layout had not finished when these notes were written (run r24).
+- The 1.2 GHz grade's sign-off with `--release` on its present layout (run
+  r24's) was started on a clean checkout and had not finished when these notes
+  were written; run r22's `--release` pass was on the earlier layout.
 - Nothing is in [signoff/pending](signoff/pending).
 
 ## Using it
@@ -207,18 +236,22 @@ when the content of its inputs changes.
   draws, and for the one rule V0.M1.AUX.3 alone by a diagnostic run of that
   rule on each whole GDS (run r20: none left on either grade).
 - The least margins over the clock-port transition range are small: hold
-  +2.0 ps at FF on the 1.0 GHz grade (from `clk` to `cfg_clk`), and setup
-  +7.3 ps at SS on the 1.2 GHz grade (with `cfg_clk` at 60 ps and `clk` at
-  5 ps, on the crossing paths that the open clock tree check names); its
-  least hold is +5.4 ps. The integration notes ask the die's flat timing to
-  include those paths.
+  +2.0 ps at FF on the 1.0 GHz grade (from `clk` to `cfg_clk`), and on the
+  1.2 GHz grade setup +13.4 ps and hold +5.4 ps (run r24). The
+  integration notes ask the die's flat timing to include the paths between the
+  clocks.
+- On the 1.2 GHz grade each `cfg_clk` register has a delay cell of its own
+  (117 cells) and the post-route stages' hold repair adds about 1,250 buffers
+  a call, so the grade has 60,955 cells after layout against 59,568 before
+  (runs r21 and r24). The flow chooses the delay cells on its own extraction
+  after routing; the clock tree check, on the final layout, found them within
+  +5.0 ps at SS and −4.0 ps at FF of their partners' mean.
 - The stand-alone constraints give each corner's mean clock arrival as one
   number, where sign-off's helper takes a register's: on the 1.0 GHz layout
   the output budgets at SS differ by 2.3 ps from those of `constraints/`, and
   `make handoff-timing` allows 3.0 ps.
-- The 1.2 GHz grade's open own check above; its simulator, unit and long bench
-  runs are those of the RTL, which both grades share, and CI builds only the
-  1.0 GHz grade's layout.
+- The 1.2 GHz grade's simulator, unit and long bench runs are those of the
+  RTL, which both grades share, and CI builds only the 1.0 GHz grade's layout.
 - The east pins below the flit bands are placed from release 1.0's pin table,
   which the pin placer first chose; a change of the outline or the pins would
   need that table made again.
