@@ -159,14 +159,18 @@ scan-shift-negative``):
    check_clocks_negative: every fault was caught
    0 of 3 negative cases failed            (scan shift)
 
-The routed layout check's negative test was still running when this record
-was written: its unchanged case passed and each of its first 10 faults was
-caught (square_die, small_core, bank_orient, pin_side, slot_column, m7_open, slvt, layers_m8, m7_signal, m8_signal); its verdict is not counted here.
+The routed layout check's negative test then finished: its unchanged case
+passed and every fault was caught (square_die, small_core, bank_orient,
+pin_side, slot_column, m7_open, slvt, layers_m8, m7_signal, m8_signal,
+m1_arm; ``check_floorplan_negative: every fault was caught``), and the
+by-hand make ended with status 0.
 
-The grade's sign-off with ``--release`` on this layout, on a clean checkout of
-commit cbddedc with the layout and hand-off views copied in, had passed every
-check up to ``power`` when this record was written; its verdict is not counted
-here either.
+The grade's sign-off with ``--release`` (``signoff run signoff/hv_slicer.toml
+-D grade=1g2 --release``) on a clean checkout of commit cbddedc, with an empty
+home and this run's layout and hand-off views copied in, took 37 minutes and
+gave ``SIGNOFF PASS hv_slicer-1g2: 30 passed; not applicable: frozen,
+antenna, levels, faults``, its ``record`` check holding the figures equal to
+the rows this run wrote; the checkout was left unmodified.
 
 The clock tree check's unchanged case passes now, and both of its faults
 are caught. The clock-port margin at 5 to 100 ps leaves least setup +8.4 ps

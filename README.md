@@ -39,14 +39,11 @@ SIGNOFF_ARGS=--record` on commit 9ef38ef: `SIGNOFF PASS hv_slicer-1g2: 29
 passed; not applicable: frozen, antenna, levels, faults, record`, then the
 second `ir` run and every own check of the grade, all passing; of the
 negative tests, all but the clock-port margin's 5 to 100 ps case failed on
-their bad inputs as they must (that case is a listed miss below), and the
-routed layout check's negative test had caught each of its first 10 faults
-but had not finished when these notes were written.
-The grade's sign-off was not repeated with `--release` on this layout: a run
-of it on a clean checkout of commit cbddedc, with this layout copied in, had
-passed every check up to `power` when these notes were written, and its
-verdict is not counted here. Run r22 gave `SIGNOFF PASS hv_slicer-1g2: 30
-passed` with `--release` on the grade's earlier layout.
+their bad inputs as they must (that case is a listed miss below).
+The grade's sign-off with `--release`, on a clean checkout of commit cbddedc
+with an empty home and this layout copied in, gave `SIGNOFF PASS
+hv_slicer-1g2: 30 passed; not applicable: frozen, antenna, levels, faults`
+(run r24).
 The run records are in [runs/](runs/runs.rst).
 
 | Target (specification) | 1.0 GHz grade | 1.2 GHz grade | Source |
@@ -127,8 +124,8 @@ Closed:
   both modes and at every corner, the slew limits, no DRC marker in the drawn
   windows, 960 Gb/s, the drop at its own macro power (2.65%), SLVT within 25%,
   the same outline, pins and straps, and its hand-off views; every own check
-  of the grade passes, and every negative test that finished but the one
-  listed as open (run r24).
+  of the grade passes, and every negative test but the one listed as open
+  (run r24); with `--release` its sign-off passes too (run r24).
   - Its own clock tree check had failed: a `cfg_clk` register that exchanges
     data with `clk` registers was clocked +20.3 ps from its partners' mean at
     SS, against the project's 10 ps (run r21). The grade now builds the
@@ -162,11 +159,6 @@ Open:
   although the sign-off command and every own check pass. The case stays, as
   a listed miss; the added case at 5 to 250 ps fails on both grades as it
   must.
-- The routed layout check's negative test on the 1.2 GHz grade's present
-  layout had not finished when these notes were written (run r24).
-- The 1.2 GHz grade's sign-off with `--release` on its present layout (run
-  r24's) was started on a clean checkout and had not finished when these notes
-  were written; run r22's `--release` pass was on the earlier layout.
 - Nothing is in [signoff/pending](signoff/pending).
 
 ## Using it
