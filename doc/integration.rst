@@ -194,6 +194,12 @@ grade each ``cfg_clk`` register has a delay cell of its own that places it
 near the mean clock arrival of the ``clk`` registers it exchanges data with,
 within +5.0 ps at SS and −4.0 ps at FF (run r24). Include
 those paths in the die's flat timing, because these margins are thin.
+On this platform, flat timing of a die has been seen to read hold inside a
+block 4 to 6 ps worse than the block timed alone (at about 160,000 cells;
+this block has not been timed inside a die). That is more than the least hold
+over the clock-port range of the 1.0 GHz grade and about the least hold of
+either grade at FF (+6.6 ps and +5.4 ps, runs r22 and r24), so the die's own
+hold check at FF decides.
 
 .. list-table::
    :header-rows: 1

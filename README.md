@@ -232,6 +232,11 @@ when the content of its inputs changes.
   1.2 GHz grade setup +13.4 ps and hold +5.4 ps (run r24). The
   integration notes ask the die's flat timing to include the paths between the
   clocks.
+- The least hold at FF inside the block, +6.6 ps (1.0 GHz, run r22) and
+  +5.4 ps (1.2 GHz, run r24), is about what flat timing of a die has been
+  seen to lose against a block timed alone on this platform (4 to 6 ps, at
+  about 160,000 cells); this block has not been timed inside a die, and the
+  integration notes leave that hold check to the die.
 - On the 1.2 GHz grade each `cfg_clk` register has a delay cell of its own
   (117 cells) and the post-route stages' hold repair adds about 1,250 buffers
   a call, so the grade has 60,955 cells after layout against 59,568 before
