@@ -237,13 +237,15 @@ signoff-ir: layout
 # Generated pages go into the build folder, so a sign-off run leaves the checkout as it is.
 # The simulator's runs of the RTL are the same for both grades and run with the released
 # one; the faster grade, which CI does not build, runs the negative tests of its layout checks.
+# The negative tests run with -k, so that one that fails does not hide the others' results;
+# the target still fails then.
 OWN_RTL_CHECKS := $(if $(filter 1g0,$(GRADE)),bench-sim unit-bench long-bench)
 OWN_LAYOUT_NEGATIVES := $(if $(filter 1g2,$(GRADE)),check-routed-negative check-clocks-negative scan-shift-negative)
 signoff-own: layout
 	$(MAKE) handoff-manifest check-routed check-clocks clock-port-margin scan-shift bus-plan $(OWN_RTL_CHECKS) \
 	    handoff-checks check-abstract-released SCAN_NETLIST=$(BUILD)/flow/final.v BUS_PLAN_DB=$(BUILD)/flow/final.odb
 	$(MAKE) check-pages
-	$(MAKE) handoff-negatives clock-port-margin-negative bus-plan-negative check-pages-negative \
+	$(MAKE) -k handoff-negatives clock-port-margin-negative bus-plan-negative check-pages-negative \
 	    check-abstract-released-negative $(OWN_LAYOUT_NEGATIVES) SCAN_NETLIST=$(BUILD)/flow/final.v \
 	    BUS_PLAN_DB=$(BUILD)/flow/final.odb
 
