@@ -55,8 +55,8 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - 1.0 GHz grade (runs r16, r18, r22, r24)
-     - 1.2 GHz grade (run r24)
+     - 1.0 GHz grade (runs r16, r18, r22, r24, r25)
+     - 1.2 GHz grade (runs r24, r25)
    * - Worst setup, func, SS / TT / FF (ps)
      - +45.3 / +239.8 / +297.0
      - +25.6 / +95.2 / +133.7
@@ -89,8 +89,15 @@ Nothing is open in sign-off for either grade, and ``signoff/pending`` is
 empty, and every own check passes on both grades. One negative test is a
 listed miss on the 1.2 GHz grade: the clock-port margin check at 5 to 100 ps
 keeps every slack positive on its layout, so that case, which must fail, does
-not; the added case at 5 to 250 ps fails on both grades as it must. The weaknesses of release 1.0 stand, each listed in the
-README.
+not; the added case at 5 to 250 ps fails on both grades as it must. The
+weaknesses of release 1.0 stand, each listed in the README, with one added:
+the least hold at FF inside the block is about what flat timing of a die can
+lose against the block timed alone (see the integration notes).
+
+Run r25 rebuilt both grades from synthesis in clean checkouts of commit
+de8499a, each with an empty home and an empty build folder, and signed them
+off with ``--release``: SIGNOFF PASS on both, with final DEFs equal byte for
+byte to those of the recorded runs.
 
 Release 1.0
 -----------

@@ -233,3 +233,12 @@ otherwise; area is standard-cell area.
      - 4 / 14
      - 0 (routing and deck)
      - 8,278.7 / 8,583.4
+   * - `r25 <r25_rebuild_both_grades.rst>`_
+     - de8499a
+     - both grades rebuilt from an empty build folder, sign-off with ``--release`` PASS; own checks pass but the 1.2 GHz grade's listed negative case
+     - +45.3 / +25.6
+     - 0
+     - +6.6 / +5.4
+     - 4 / 14
+     - 0 (routing and deck)
+     - 8,278.7 / 8,583.4

@@ -11,10 +11,11 @@ event counters over AXI4-Lite at 500 MHz. The block is flat ASAP7 with 18 SRAM
 macros, built once and placed sixteen times on the die.
 
 The block comes in two grades from the same RTL and scripts: **release 1.0**,
-the 1.0 GHz grade, signed off again after the change below (runs r18, r22 and
-r24), and the **1.2 GHz grade** of release 1.1, which carries 960 Gb/s a cut in
-the same outline, pins, reserved M7 tracks and supply straps, and passes
-sign-off and every own check (run r24); one negative test is a listed miss
+the 1.0 GHz grade, signed off again after the change below (runs r18, r22,
+r24 and r25), and the **1.2 GHz grade** of release 1.1, which carries 960 Gb/s
+a cut in the same outline, pins, reserved M7 tracks and supply straps, and
+passes sign-off and every own check (runs r24 and r25); one negative test is a
+listed miss
 (see below). See
 [doc/release_notes.rst](doc/release_notes.rst).
 
@@ -44,6 +45,13 @@ The grade's sign-off with `--release`, on a clean checkout of commit cbddedc
 with an empty home and this layout copied in, gave `SIGNOFF PASS
 hv_slicer-1g2: 30 passed; not applicable: frozen, antenna, levels, faults`
 (run r24).
+Run r25 rebuilt both grades from synthesis in clean checkouts of commit
+de8499a, each with an empty home and an empty build folder: `make signoff
+SIGNOFF_ARGS=--release` passed in full, and `make signoff-1g2
+SIGNOFF_ARGS=--release` gave `SIGNOFF PASS hv_slicer-1g2: 30 passed`, the
+second `ir` run and every own check passing, and every negative test but the
+listed case; both final DEFs equal those of the recorded runs byte for byte,
+so every figure is unchanged.
 The run records are in [runs/](runs/runs.rst).
 
 | Target (specification) | 1.0 GHz grade | 1.2 GHz grade | Source |
@@ -118,14 +126,17 @@ Closed:
   model, testbench, macro and cell models (locked), unit benches.
 - The layout from synthesis to GDS for both grades, one script a stage with a
   checkpoint each; the faster grade's settings are in `flow/grade_1g2.tcl`.
-- The 1.0 GHz grade: sign-off with `--release` passes (runs r18, r22 and r24),
-  and every own check and negative test passes.
+- The 1.0 GHz grade: sign-off with `--release` passes (runs r18, r22, r24 and
+  r25, the last rebuilt from an empty build folder on commit de8499a), and
+  every own check and negative test passes.
 - The 1.2 GHz grade: sign-off passes (run r24), with timing at 833.3 ps in
   both modes and at every corner, the slew limits, no DRC marker in the drawn
   windows, 960 Gb/s, the drop at its own macro power (2.65%), SLVT within 25%,
   the same outline, pins and straps, and its hand-off views; every own check
   of the grade passes, and every negative test but the one listed as open
-  (run r24); with `--release` its sign-off passes too (run r24).
+  (runs r24 and r25); with `--release` its sign-off passes too, on run r24's
+  layout (run r24) and rebuilt from an empty build folder on commit de8499a
+  (run r25).
   - Its own clock tree check had failed: a `cfg_clk` register that exchanges
     data with `clk` registers was clocked +20.3 ps from its partners' mean at
     SS, against the project's 10 ps (run r21). The grade now builds the
