@@ -155,8 +155,8 @@ Closed:
   - Its two items of release 1.1's first sign-off, two repeaters over the slew
     limit and one V0.M1.AUX.3 marker, were mended in the final stage (run r20,
     design review R39 and R40).
-- CI (`.ci/run`, CI PASS in 6 minutes 18 seconds on a clean checkout of
-  commit b2d293d with an empty home, while other runs shared the machine):
+- CI (`.ci/run`, CI PASS in 8 minutes 15 seconds on a clean checkout of
+  commit d067de7 with an empty home):
   sign-off's lock, design, bench, coverage and mutants checks,
   the flow of the 1.0 GHz grade through global placement with its own checks,
   equivalence of the placed netlist, the early sign-off run, the scan shift
