@@ -126,6 +126,10 @@ slots or banks put slot b at ``[b]`` (or ``[W*b +: W]``).
      - ``slice_xbar``, ``sideband_buffer``
      - ``s2_profile[159:0]``, words 0 to 4 of the profile read by the S2
        header
+   * - ``profile_table``
+     - ``slice_xbar``
+     - ``s2_used[31:0]``, the used-container mask of that profile (`Held
+       containers`_)
    * - ``slice_xbar``
      - ``sideband_buffer``
      - ``s3_valid``, ``s3_flush``, ``s3_seq[15:0]``, ``s3_data[1023:0]``,
@@ -195,6 +199,44 @@ checks reach and pairs, and writes the word back two cycles after the read.
 After a swap the engine waits two cycles before it answers, so the header that
 was accepted just before the swap has read the old active macro, which is now
 the shadow, before configuration can touch it.
+
+Held containers
+---------------
+
+Release 1.2 lowers the power outside the macros without any change at the
+ports. In the workload about 19.6 of the 32 containers of a header vector are
+neither selected by a live slot nor deferred (run r26), yet in release 1.1
+every container loaded the S3 container register and toggled the container
+bus, its repeaters and the slot multiplexers behind it.
+
+- **Used mask.** Container c of a profile is *used* when a live slot of the
+  profile selects it (``live`` set and ``index`` = c) or the profile defers it
+  (``defer`` bit c). ``profile_table`` forms the 32-bit mask from the
+  registered write data (``engine_wdata``) whenever the engine writes a row,
+  and writes it into bits 191:160 of the 256-bit macro word, with zeros in
+  bits 255:192. Bits 159:0 are the five profile words as before, and
+  ``engine_rdata`` and readback return bits 159:0 only, so software never sees
+  the mask. The S2 header read returns the mask with the profile, as
+  ``s2_used``, from the same table as ``s2_profile``; nothing is decoded on the
+  S2 read path or on the engine's read-merge path, which starts from the same
+  read data.
+- **S3 hold.** The 32 bits of container c in the S3 container register load
+  at an edge only when ``s2_valid`` and ``s2_used[c]`` are both 1; otherwise
+  they keep their value. Each container has four clock gates, one for each
+  group of eight bit bands (bits 8g+7 to 8g of the container, g = 0 to 3), so
+  each gate's eight registers stay in their bands. The S3 station (fields and
+  table bit) still loads on ``s2_valid`` alone.
+- **S4 slot data.** In each slot multiplexer, the S4 slot data and index load
+  only when the slot is live at S3 (``s3_valid`` and ``s3_live``); the live bit
+  itself loads on ``s3_valid`` as before.
+- **Why nothing changes at the ports.** A held container is read by nothing:
+  the merge sends a slot's S4 data and index only when the slot is live (an
+  empty slot carries zeros, a drained slot the bank's entry), a live slot's
+  parity is formed from its S4 data, only deferred containers are written into
+  the banks, and resets, flush and traffic disable use no S3 data. A row that
+  was never written holds an undefined mask, as its profile words are
+  undefined; software writes every profile in use before it enables traffic.
+  In ``shift`` mode every gate is open.
 
 Side-band bank
 --------------

@@ -62,6 +62,7 @@ module hv_slicer #(
   logic [1023:0] s2_data;
   logic [31:0]   s2_meta;
   logic [159:0]  s2_profile;
+  logic [31:0]   s2_used;
   logic          header_event;
 
   logic          s3_valid;
@@ -151,6 +152,7 @@ module hv_slicer #(
     .s1_profile_id (s1_profile_id),
     .s2_table      (s2_table),
     .s2_profile    (s2_profile),
+    .s2_used       (s2_used),
     .engine_ce     (engine_ce),
     .engine_we     (engine_we),
     .engine_table  (engine_table),
@@ -172,6 +174,7 @@ module hv_slicer #(
     .s2_data       (s2_data),
     .s2_meta       (s2_meta),
     .s2_profile    (s2_profile[127:0]),
+    .s2_used       (s2_used),
     .s3_valid      (s3_valid),
     .s3_flush      (s3_flush),
     .s3_seq        (s3_seq),

@@ -12,6 +12,7 @@ module profile_table (
   // S2 profile
   input  logic         s2_table,
   output logic [159:0] s2_profile,
+  output logic [31:0]  s2_used,
 
   // configuration access to the shadow table
   input  logic         engine_ce,
@@ -28,6 +29,7 @@ module profile_table (
   logic [1:0]   write_enable;
   logic [5:0]   address [2];
   logic [255:0] write_data;
+  logic [31:0]  write_used;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [255:0] read_data [2];
   /* verilator lint_on UNUSEDSIGNAL */
@@ -47,8 +49,21 @@ module profile_table (
     end
   end
 
-  // Write zeros above the profile
-  assign write_data = {96'b0, engine_wdata};
+  // Used-container mask of the row being written
+  // Container c is used when a live slot selects it or the row defers it. The mask is
+  // formed from the registered write data and kept in bits 191:160 of the macro word, so
+  // the header read gets it with the profile and decodes nothing. Readback returns bits
+  // 159:0 only, and the bits above the mask are written as zeros.
+  always_comb begin
+    write_used = engine_wdata[159:128];
+    for (int s = 0; s < 16; s++) begin
+      if (engine_wdata[8 * s + 5]) begin
+        write_used[engine_wdata[8 * s +: 5]] = 1'b1;
+      end
+    end
+  end
+
+  assign write_data = {64'b0, write_used, engine_wdata};
 
   // Macros
   profile_ram u_table0 (
@@ -71,6 +86,7 @@ module profile_table (
 
   // Select the profile read by the S2 header
   assign s2_profile = s2_table ? read_data[1][159:0] : read_data[0][159:0];
+  assign s2_used = s2_table ? read_data[1][191:160] : read_data[0][191:160];
 
   // Remember which macro the engine read
   clock_gate u_read_table_gate (

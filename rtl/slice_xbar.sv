@@ -14,6 +14,7 @@ module slice_xbar #(
   input  logic [1023:0] s2_data,
   input  logic [31:0]   s2_meta,
   input  logic [127:0]  s2_profile,
+  input  logic [31:0]   s2_used,
 
   // S3 container bus
   output logic          s3_valid,
@@ -60,7 +61,7 @@ module slice_xbar #(
 
   assign s2_fields = {s2_meta[31:7], s2_meta[5:0]};
 
-  // S3 container bus and station
+  // S3 station
   logic station_clk;
 
   clock_gate u_station_gate (
@@ -71,9 +72,31 @@ module slice_xbar #(
   );
 
   always_ff @(posedge station_clk) begin
-    s3_data <= s2_data;
     s3_fields <= s2_fields;
     s3_table <= s2_table;
+  end
+
+  // S3 container bus
+  // A container that no live slot selects and the profile does not defer is held, so its
+  // bus wires stay quiet. Nothing reads a held container: slots that are not live carry
+  // zeros, and only deferred containers enter the banks. Bit j of every container lies in
+  // bit band j, so each container has one gate for each group of eight bands, and each
+  // gate's registers stay in their bands.
+  for (genvar c = 0; c < 32; c++) begin : g_container
+    for (genvar g = 0; g < 4; g++) begin : g_band
+      logic container_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (s2_valid & s2_used[c]),
+        .test_enable (scan_en),
+        .gated_clk   (container_clk)
+      );
+
+      always_ff @(posedge container_clk) begin
+        s3_data[32 * c + 8 * g +: 8] <= s2_data[32 * c + 8 * g +: 8];
+      end
+    end
   end
 
   assign s3_seq = s3_fields[30:15];

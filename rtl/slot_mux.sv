@@ -57,7 +57,9 @@ module slot_mux #(
   end
 
   // S4 slot
+  // The slot's data and index are read only while it is live, so they load only then.
   logic slot_clk;
+  logic data_clk;
 
   clock_gate u_slot_gate (
     .clk         (clk),
@@ -66,9 +68,19 @@ module slot_mux #(
     .gated_clk   (slot_clk)
   );
 
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (s3_valid & s3_live),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
   always_ff @(posedge slot_clk) begin
-    s4_data <= container[s3_index];
     s4_live <= s3_live;
+  end
+
+  always_ff @(posedge data_clk) begin
+    s4_data <= container[s3_index];
     s4_index <= s3_index;
   end
 

@@ -15,6 +15,10 @@ runs=(
     "cfg_engine_tb|2|+phase=1"
     "event_counters_tb|1|"
     "event_counters_tb|2|"
+    "profile_table_tb|1|"
+    "profile_table_tb|2|"
+    "slice_xbar_tb|1|"
+    "slice_xbar_tb|2|"
 )
 
 failed=0
@@ -55,6 +59,54 @@ else
         echo "PASS negative event_counters_tb: saturating counter caught"
     else
         echo "FAIL negative event_counters_tb: saturating counter not caught (see $log)"
+        failed=1
+    fi
+fi
+
+# Run the profile bench on a table that writes no used mask, which must fail
+mutant=$out/no_mask
+mkdir -p "$mutant"
+sed "s/assign write_data = {64'b0, write_used, engine_wdata};/assign write_data = {96'b0, engine_wdata};/" \
+    rtl/profile_table.sv > "$mutant/profile_table.sv"
+if cmp -s rtl/profile_table.sv "$mutant/profile_table.sv"; then
+    echo "FAIL negative profile_table_tb: the maskless write no longer applies to rtl/profile_table.sv"
+    failed=1
+else
+    sed "s#^rtl/profile_table.sv\$#$mutant/profile_table.sv#" tests/unit/profile_table_tb.f > "$mutant/profile_table_tb.f"
+    log=$mutant/profile_table_tb_1.log
+    echo "run profile_table_tb, seed 1, on a table without the used mask (must fail)"
+    "$sim_hook" "$mutant/profile_table_tb.f" profile_table_tb 1 x "$log" +seed=1
+    status=$?
+
+    # Pass only on a failed run that reports a wrong mask at a header read
+    if [ $status -ne 0 ] && grep -q "s2_used [0-9a-f]*, expected [0-9a-f]*$" "$log"; then
+        echo "PASS negative profile_table_tb: missing used mask caught"
+    else
+        echo "FAIL negative profile_table_tb: missing used mask not caught (see $log)"
+        failed=1
+    fi
+fi
+
+# Run the crossbar bench with container gates that ignore the mask, which must fail
+mutant=$out/no_hold
+mkdir -p "$mutant"
+sed "s/\.enable      (s2_valid & s2_used\[c\]),/.enable      (s2_valid),/" \
+    rtl/slice_xbar.sv > "$mutant/slice_xbar.sv"
+if cmp -s rtl/slice_xbar.sv "$mutant/slice_xbar.sv"; then
+    echo "FAIL negative slice_xbar_tb: the unmasked gate enable no longer applies to rtl/slice_xbar.sv"
+    failed=1
+else
+    sed "s#^rtl/slice_xbar.sv\$#$mutant/slice_xbar.sv#" tests/unit/slice_xbar_tb.f > "$mutant/slice_xbar_tb.f"
+    log=$mutant/slice_xbar_tb_1.log
+    echo "run slice_xbar_tb, seed 1, with container gates open on every header (must fail)"
+    "$sim_hook" "$mutant/slice_xbar_tb.f" slice_xbar_tb 1 x "$log" +seed=1
+    status=$?
+
+    # Pass only on a failed run that reports a held container that changed
+    if [ $status -ne 0 ] && grep -q "s3_data container [0-9]* is [0-9a-f]*, expected [0-9a-f]* (held)" "$log"; then
+        echo "PASS negative slice_xbar_tb: container loaded past its mask caught"
+    else
+        echo "FAIL negative slice_xbar_tb: container loaded past its mask not caught (see $log)"
         failed=1
     fi
 fi
