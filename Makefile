@@ -194,6 +194,11 @@ long-bench:
 unit-bench:
 	tests/run_unit.sh
 
+# Share of the workload's container-cycles that nothing uses after S2
+.PHONY: usage
+usage:
+	tests/run_usage.sh
+
 # Continuous integration
 # The function checks run beside the flow; everything after placement waits for it.
 .PHONY: ci ci-flow
@@ -203,7 +208,7 @@ ci-flow: place
 
 ci:
 	$(MAKE) -j 3 signoff-function ci-flow bench-sim
-	$(MAKE) unit-bench long-bench
+	$(MAKE) unit-bench long-bench usage
 	@echo "CI PASS"
 
 # Full sign-off
@@ -239,20 +244,29 @@ signoff-ir: layout
 # one; the faster grade, which CI does not build, runs the negative tests of its layout checks.
 # The negative tests run with -k, so that one that fails does not hide the others' results;
 # the target still fails then.
-OWN_RTL_CHECKS := $(if $(filter 1g0,$(GRADE)),bench-sim unit-bench long-bench)
+OWN_RTL_CHECKS := $(if $(filter 1g0,$(GRADE)),bench-sim unit-bench long-bench usage)
 OWN_LAYOUT_NEGATIVES := $(if $(filter 1g2,$(GRADE)),check-routed-negative check-clocks-negative scan-shift-negative)
 signoff-own: layout
-	$(MAKE) handoff-manifest check-routed check-clocks clock-port-margin scan-shift bus-plan $(OWN_RTL_CHECKS) \
+	$(MAKE) handoff-manifest check-routed check-clocks clock-port-margin scan-shift bus-plan power-record $(OWN_RTL_CHECKS) \
 	    handoff-checks check-abstract-released SCAN_NETLIST=$(BUILD)/flow/final.v BUS_PLAN_DB=$(BUILD)/flow/final.odb
 	$(MAKE) check-pages
 	$(MAKE) -k handoff-negatives clock-port-margin-negative bus-plan-negative check-pages-negative \
 	    check-abstract-released-negative $(OWN_LAYOUT_NEGATIVES) SCAN_NETLIST=$(BUILD)/flow/final.v \
 	    BUS_PLAN_DB=$(BUILD)/flow/final.odb
 
+# Power outside the macros by unit and cell role, from sign-off's power table
+POWER_RECORD_LEFS := $(TECH_LEF) $(call cell_lefs,LVT RVT SLVT) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+    $(BUILD)/flow/views/fakeregfile_128x64.lef
+.PHONY: power-record
+power-record: $(BUILD)/flow/final.def scripts/power_record.py
+	@mkdir -p $(BUILD)/power
+	python3 scripts/power_record.py $(BUILD)/signoff/$(SIGNOFF_NAME)/power/instances.tsv $< $(BUILD)/power/record \
+	    $(addprefix --lef ,$(POWER_RECORD_LEFS)) --title "Power outside the macros, $(SIGNOFF_NAME)"
+
 # Targets of the 1.2 GHz grade
 GRADE_TARGETS := synth layout signoff signoff-own signoff-ir handoff handoff-checks handoff-negatives bus-plan \
     check-routed check-clocks check-floorplan check-floorplan-negative clock-port-margin scan-shift \
-    check-pages release-pages readme-picture
+    check-pages release-pages readme-picture power-record
 .PHONY: $(addsuffix -1g2,$(GRADE_TARGETS))
 $(addsuffix -1g2,$(GRADE_TARGETS)):
 	$(MAKE) GRADE=1g2 $(@:-1g2=)

@@ -1,0 +1,2 @@
+-f tb/bench.f
+tests/usage/usage_tb.sv
