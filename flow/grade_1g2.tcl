@@ -8,9 +8,6 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # SLVT cells stand on their own implant, which only SLVT fillers continue.
 lappend filler_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
-# Slew repair on the routed wires
-set routed_slew_margin 10
-
 # Power grid over the macros
 # With 20% more current the drop at a bank macro reached 3.08% at the grade's macro power
 # (2.4 and 4.8 mW), all of it on the way from the macro's M4 pins up to the M8 strap and its

@@ -153,12 +153,18 @@ set crossing_skew_chain_buffer $balance_buffer
 
 # Timing repair, in ps
 set setup_margin 0
-set hold_margin 5
+# With the S3 containers behind four gates each, the scan links between registers of
+# different gates were the least hold at FF (+4.3 ps in sign-off at a margin of 5, run
+# r26), below release 1.1's +6.6 ps.
+set hold_margin 8
 # Hold uncertainty from clk to cfg_clk, in ps, at which hold is repaired; empty to keep the
 # constraints' (crossing_skew.tcl)
 set crossing_hold_uncertainty {}
 # Slew repair on the routed wires, in percent of each limit kept in hand; empty for none
-set routed_slew_margin {}
+# Without it one repair buffer's input came to 322 ps at SS against 320 on the 1.0 GHz grade
+# (run r26), and at 1.2 GHz the scan enable tree and a few repair buffers came up to 53 ps
+# over that limit once routed.
+set routed_slew_margin 10
 
 # Global route: share of each layer's tracks kept back for the detailed router
 # M1 to M3 reach the cells' pins. M4 to M7 carry the container bus and the flit bands as
