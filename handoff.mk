@@ -192,6 +192,8 @@ handoff-negative: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/hv_slicer_$(mod
 # The die's clock tree must keep the transition at each clock port within this range (ps),
 # as the integration notes state; the final layout is timed at the four ends of the range.
 CLOCK_TRANSITION_RANGE := 5 60
+# A wider range, timed and reported for each grade, not judged
+CLOCK_TRANSITION_WIDE := 5 100
 CLOCK_MARGIN_DIR := $(BUILD)/clock_margin
 CLOCK_MARGIN_SPEF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
 
@@ -203,29 +205,15 @@ clock-port-margin: $(BUILD)/flow/final.def $(HANDOFF_SEQUENTIAL_LIBS)
 	@mkdir -p $(CLOCK_MARGIN_DIR)
 	$(clock_margin_env) scripts/clock_port_margin.sh $< \
 	    $(CLOCK_MARGIN_SPEF) $(CLOCK_MARGIN_DIR)/range $(CLOCK_TRANSITION_RANGE) 2>&1 | tee $(CLOCK_MARGIN_DIR)/range.log
+	$(clock_margin_env) CLOCK_MARGIN_REPORT_ONLY=1 scripts/clock_port_margin.sh $< \
+	    $(CLOCK_MARGIN_SPEF) $(CLOCK_MARGIN_DIR)/wide $(CLOCK_TRANSITION_WIDE) 2>&1 | tee $(CLOCK_MARGIN_DIR)/wide.log
 
-# Two bad ranges. A 100 ps transition on cfg_clk against 5 ps on clk costs more hold than
-# the 1.0 GHz grade's layout has at FF; on the 1.2 GHz grade's layout of run r21 it did not
-# (a listed miss, kept). 250 ps on cfg_clk against 5 ps on clk leaves both grades' layouts
-# with a negative slack: the check run by hand at 5 to 150 ps on the 1.2 GHz grade's layout
-# of run r21 gave -2.9 ps of setup at SS already.
+# The bad input moves the cfg_clk port's arrival past the least hold that the passing run
+# left on each crossing direction, so it fails on any layout, and on the crossing paths.
+# A wider transition range was bad only for some layouts: at 5 to 100 ps the 1.2 GHz grade
+# kept +8.4 ps of setup and +5.4 ps of hold (run r24).
 clock-port-margin-negative: $(BUILD)/flow/final.def $(HANDOFF_SEQUENTIAL_LIBS)
 	@mkdir -p $(CLOCK_MARGIN_DIR)
-	@status=0; \
-	if $(clock_margin_env) scripts/clock_port_margin.sh $< \
-	    $(CLOCK_MARGIN_SPEF) $(CLOCK_MARGIN_DIR)/negative 5 100 > $(CLOCK_MARGIN_DIR)/negative.log 2>&1; then \
-	    echo "FAIL  the margin check passed the range 5 to 100 ps"; status=1; \
-	elif grep -q "^FAIL  .*hold -" $(CLOCK_MARGIN_DIR)/negative.log; then \
-	    echo "pass  the margin check fails at 5 to 100 ps, on a negative hold slack"; \
-	else \
-	    echo "FAIL  the margin check failed at 5 to 100 ps without a negative hold slack"; status=1; \
-	fi; \
-	if $(clock_margin_env) scripts/clock_port_margin.sh $< \
-	    $(CLOCK_MARGIN_SPEF) $(CLOCK_MARGIN_DIR)/negative_wide 5 250 > $(CLOCK_MARGIN_DIR)/negative_wide.log 2>&1; then \
-	    echo "FAIL  the margin check passed the range 5 to 250 ps"; status=1; \
-	elif grep -Eq "^FAIL  .*(setup|hold) -" $(CLOCK_MARGIN_DIR)/negative_wide.log; then \
-	    echo "pass  the margin check fails at 5 to 250 ps, on a negative slack"; \
-	else \
-	    echo "FAIL  the margin check failed at 5 to 250 ps without a negative slack"; status=1; \
-	fi; \
-	exit $$status
+	$(clock_margin_env) scripts/clock_port_margin_negative.sh $< $(CLOCK_MARGIN_SPEF) \
+	    $(CLOCK_MARGIN_DIR)/range $(CLOCK_MARGIN_DIR)/negative $(CLOCK_TRANSITION_RANGE) \
+	    2>&1 | tee $(CLOCK_MARGIN_DIR)/negative.log

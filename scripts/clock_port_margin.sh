@@ -3,6 +3,8 @@
 set -uo pipefail
 
 # Usage: clock_port_margin.sh LAYOUT_DEF SPEF_DIR WORK LOW_PS HIGH_PS
+# CLOCK_MARGIN_CFG_CLK_SHIFT (ps) moves the cfg_clk port's arrival, for the negative test.
+# CLOCK_MARGIN_REPORT_ONLY=1 reports the slacks of a range without judging their sign.
 layout_def=$1
 spef_dir=$2
 work=$3
@@ -23,7 +25,7 @@ for mode in func shift; do
         fi
         echo "timing $mode at $corner with clock-port transitions of $low and $high ps"
         TIME_DEF=$layout_def TIME_SPEF=$spef TIME_CORNER=$corner TIME_SDC=constraints/$mode.sdc \
-            TIME_TRANSITIONS="$pairs" TIME_REPORTS=$work \
+            TIME_TRANSITIONS="$pairs" TIME_REPORTS=$work TIME_CFG_CLK_SHIFT=${CLOCK_MARGIN_CFG_CLK_SHIFT:-0} \
             $OPENROAD -no_init -threads 1 -exit scripts/time_layout.tcl > "$work/${mode}_$corner.log" 2>&1 &
         sessions+=("$!:$mode $corner")
     done
@@ -50,7 +52,9 @@ for mode in func shift; do
                     exit 1
                 fi
                 echo "$mode $line" >> "$summary"
-                if [[ ${BASH_REMATCH[1]} == -* || ${BASH_REMATCH[2]} == -* ]]; then
+                if [ "${CLOCK_MARGIN_REPORT_ONLY:-0}" = 1 ]; then
+                    echo "slack $mode $line"
+                elif [[ ${BASH_REMATCH[1]} == -* || ${BASH_REMATCH[2]} == -* ]]; then
                     echo "FAIL  $mode $line"
                     failures=$((failures + 1))
                 else
@@ -66,6 +70,10 @@ awk '{ for (i = 1; i < NF; i++) { if ($i == "setup") s = $(i + 1); if ($i == "ho
        if (NR == 1 || s < worst_setup) { worst_setup = s; setup_case = $0 }
        if (NR == 1 || h < worst_hold) { worst_hold = h; hold_case = $0 } }
      END { print "worst setup " worst_setup " ps: " setup_case; print "worst hold " worst_hold " ps: " hold_case }' "$summary"
+if [ "${CLOCK_MARGIN_REPORT_ONLY:-0}" = 1 ]; then
+    echo "clock-port transitions $low to $high ps: $(wc -l < "$summary") runs, reported only"
+    exit 0
+fi
 echo "clock-port transitions $low to $high ps: $(wc -l < "$summary") runs, $failures with a negative slack"
 if [ $failures -ne 0 ]; then
     exit 1

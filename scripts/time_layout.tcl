@@ -49,6 +49,13 @@ set ::sta_gated_clock_checks_enabled 1
 # Read the parasitics again, for the port loads set with the constraints
 read_spef $spef_file
 
+# Move the cfg_clk port's arrival by a source latency, in ps, where one is given
+# Only the negative test of the margin check sets it, to break the crossing paths.
+if {[info exists ::env(TIME_CFG_CLK_SHIFT)] && $::env(TIME_CFG_CLK_SHIFT) != 0} {
+  set_clock_latency -source $::env(TIME_CFG_CLK_SHIFT) [get_clocks cfg_clk]
+  puts "cfg_clk source latency $::env(TIME_CFG_CLK_SHIFT) ps"
+}
+
 # Time each pair of transitions
 file mkdir $report_dir
 foreach pair $transition_pairs {
