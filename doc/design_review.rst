@@ -8,7 +8,9 @@ finding below has a failing case, its severity, the fix (or the reason for
 none) and the test or run that covers it. A second reading of the plan added
 R17 to R19, the first layout added R20, and a reading of the signed-off
 block for its hand-off to the die added R21 to R27. A reading of the plan for the
-1.2 GHz grade added R28 to R32, and the grade's layouts R33 to R43. Test names are
+1.2 GHz grade added R28 to R32, and the grade's layouts R33 to R43. A reading of
+the plan's power recovery for release 1.2 added R44 to R48, and the review of
+release 1.1 R49. Test names are
 the testbench's runs (``+test=NAME``); run names are the records in ``runs/``.
 
 .. list-table::
@@ -398,3 +400,78 @@ the testbench's runs (``+test=NAME``); run names are the records in ``runs/``.
        with ``clk`` at 5 ps and ``cfg_clk`` at 60 ps, the end of the range that
        leaves the crossing paths least, in place of the driving cells.
      - ``make clock-port-margin`` on ``hv_slicer-1g2`` (run r24).
+   * - R44
+     - Setup may be spent down to sign-off's bar, but the own clock-port
+       margin check times the clock ports at 5 to 60 ps and reads about 12 ps
+       below sign-off on the 1.2 GHz grade (+13.4 against +25.6 ps, run r24).
+       Downsizing and threshold swaps would break the check while sign-off
+       passes.
+     - high
+     - The setup bar is 0 ps in sign-off and in the clock-port margin check
+       alike, and each power fix records both.
+     - ``make clock-port-margin`` on both grades after every recovery layout,
+       with the least setup and hold over the range in each run record.
+   * - R45
+     - A used-container mask decoded while a profile is written would sit on
+       the engine's read-merge cycle, which starts from the same read data as
+       the 1.2 GHz grade's worst path (``u_table1`` read data into
+       ``u_engine.engine_ce``, +25.6 ps at SS). The five profile words use
+       bits 159 to 0 of the macro word, and word 4 is the deferral mask that
+       readback returns.
+     - high
+     - The mask is formed from the registered write data (``engine_wdata``)
+       and written into bits 191 to 160; readback returns bits 159 to 0 as
+       before, and the S2 read decodes nothing (plan, section "Held
+       containers").
+     - Sign-off setup at SS of the 1.2 GHz grade on the engine and on the
+       mask's endpoints; the testbench's AXI, swap and restart runs on RTL
+       and netlists; the ``profile_table_tb`` unit bench.
+   * - R46
+     - One clock gate per container, with its registers kept together, would
+       pull each container's 32 bits out of their bit bands (bit j of every
+       container lies in band j) and add about 1,000 north-south wires at the
+       start of the container bus; left in their bands, each gate would drive
+       a 70 um clock net.
+     - medium
+     - Each container has four gates, one for each group of eight bands, and
+       each gate's registers stay in their bands.
+     - Global-route overflow and the container bus's routed slack on both
+       grades, the floorplan check, and the power record's S3 and clock rows.
+   * - R47
+     - Returning SLVT cells to LVT would take the 1.2 GHz grade's SLVT
+       ``cfg_clk`` chain and delay cells, which set the crossing registers
+       within 10 ps of their partners (an LVT chain gave +9.0 and −8.3 ps,
+       run r23). Resizing the ``clk`` tree after the delay cells moves the
+       partners' mean, and the hold buffers of the post-route repair hold the
+       +5.4 ps over the clock-port range.
+     - medium
+     - The ``cfg_clk`` chain, the crossing delay cells and the crossing hold
+       buffers stay out of sizing and threshold changes, the delay cells are
+       chosen again after any change to the ``clk`` tree, and no hold margin
+       may drop.
+     - The own clock tree check at SS and FF and ``make clock-port-margin``
+       on the 1.2 GHz grade.
+   * - R48
+     - A power goal in each grade's sign-off turns a missed target into
+       SIGNOFF OPEN, while both grades must stay signed off.
+     - medium
+     - If the target is missed after three well-founded attempts, the goal
+       stands in ``signoff/pending`` with the best figure, the savings land
+       with every other check passing, no release 1.2 is cut, and release 1.1
+       stays the die's release.
+     - ``signoff run signoff/hv_slicer.toml --release``, with and without
+       ``-D grade=1g2``, at the closing commit.
+   * - R49
+     - The clock-port margin's negative test took transition ranges that are
+       bad only for some layouts: at 5 to 100 ps the 1.2 GHz grade kept
+       +8.4 ps of setup and +5.4 ps of hold (run r24), and at 5 to 250 ps it
+       failed by 2.9 ps only, so ``make signoff-1g2`` ended in a failure that
+       was the test's expectation and not the design.
+     - medium
+     - The bad input is built from the layout's own figures: the range 5 to
+       60 ps with the ``cfg_clk`` port's arrival moved by 5 ps more than the
+       least hold that the passing run left on each crossing direction, late
+       for ``clk`` to ``cfg_clk`` and early for ``cfg_clk`` to ``clk``. It must
+       fail with a negative hold on that direction. The range 5 to 100 ps is
+       timed and reported for each grade, and no longer judged.
+     - ``make clock-port-margin-negative`` on both grades.

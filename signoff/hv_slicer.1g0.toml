@@ -4,6 +4,13 @@ design = "design.json"
 [vars]
 layout = "build/flow"
 
+# Workload power at most release 1.1's (178.2 mW, run r22) less 15% of its part outside the
+# macros (43.9 mW), rounded down to 0.1 mW; the macro part is fixed by the macro models
+# and the limits' added macro power.
+[[goal]]
+figure = "power_mw"
+max = 171.6
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -24,6 +24,13 @@ max = 0.8334
 figure = "bench_flit_gbps"
 min = 960.0
 
+# Workload power at most release 1.1's (206.3 mW, run r24) less 15% of its part outside the
+# macros (53.5 mW), rounded down to 0.1 mW; the macro part is fixed by the macro models
+# and the limits' added macro power.
+[[goal]]
+figure = "power_mw"
+max = 198.2
+
 # Hand-off views of the grade, committed in handoff/1g2/ and built by make handoff-1g2
 [[rebuilt]]
 committed = "handoff/1g2/*.lef"
