@@ -44,6 +44,51 @@ global_route -end_incremental
 
 # Route the changes
 set violations [route_changes $drc_report]
+
+# Route the nets of the violations left once more from their guides, with the nets of
+# every cell within a micron of each violation
+# On the 1.2 GHz grade of run r27 one corner-spacing violation of a cfg_clk leaf net's M1
+# stayed through every call, and routing that net alone again left an open at its pin.
+if {$violations > 0} {
+  set report [open $drc_report]
+  set text [read $report]
+  close $report
+  set nets {}
+  foreach name [regexp -all -inline {net:[^ \t\n]+} $text] {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  set reach [expr {round(1.0 * $dbu)}]
+  foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \( *([0-9.]+), *([0-9.]+) *\) - \( *([0-9.]+), *([0-9.]+) *\)} $text] {
+    set left [expr {round($x0 * $dbu) - $reach}]
+    set bottom [expr {round($y0 * $dbu) - $reach}]
+    set right [expr {round($x1 * $dbu) + $reach}]
+    set top [expr {round($y1 * $dbu) + $reach}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  global_route -start_incremental
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "Routing [$net getName] again"
+    }
+  }
+  global_route -end_incremental
+  set violations [route_changes $drc_report]
+}
 puts "Detailed route left $violations violations after the repairs"
 if {$violations > 0} {
   error "$violations routing violations are left, see $drc_report"
