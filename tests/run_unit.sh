@@ -110,4 +110,29 @@ else
         failed=1
     fi
 fi
+# Run the crossbar bench with one gate open whenever its container is used, headers or not
+# This is sign-off's surviving mutant 7 (s2_valid stuck at 1 in the enable of container 1,
+# bands 16 to 23), which no port can see, since a held container is never read.
+mutant=$out/valid_stuck
+mkdir -p "$mutant"
+sed "s/\.enable      (s2_valid & s2_used\[c\]),/.enable      ((s2_valid || (c == 1 \&\& g == 2)) \& s2_used[c]),/" \
+    rtl/slice_xbar.sv > "$mutant/slice_xbar.sv"
+if cmp -s rtl/slice_xbar.sv "$mutant/slice_xbar.sv"; then
+    echo "FAIL negative slice_xbar_tb: the stuck header valid no longer applies to rtl/slice_xbar.sv"
+    failed=1
+else
+    sed "s#^rtl/slice_xbar.sv\$#$mutant/slice_xbar.sv#" tests/unit/slice_xbar_tb.f > "$mutant/slice_xbar_tb.f"
+    log=$mutant/slice_xbar_tb_1.log
+    echo "run slice_xbar_tb, seed 1, with one container gate open between headers (must fail)"
+    "$sim_hook" "$mutant/slice_xbar_tb.f" slice_xbar_tb 1 x "$log" +seed=1
+    status=$?
+
+    # Pass only on a failed run that reports container 1 changed while held
+    if [ $status -ne 0 ] && grep -q "s3_data container 1 is [0-9a-f]*, expected [0-9a-f]* (held)" "$log"; then
+        echo "PASS negative slice_xbar_tb: container 1 loaded between headers caught"
+    else
+        echo "FAIL negative slice_xbar_tb: container 1 loaded between headers not caught (see $log)"
+        failed=1
+    fi
+fi
 exit $failed
