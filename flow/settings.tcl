@@ -143,9 +143,12 @@ set balance_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BU
   HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # Delay cells, the first of them the one that is set first, of which one clocks each
 # cfg_clk register so that one that exchanges data with clk registers sits near its own
-# partners' mean arrival (crossing_skew.tcl); empty where the chain's levelling of the means
-# suffices, as in the released grade
-set crossing_skew_cells {}
+# partners' mean arrival (crossing_skew.tcl). Levelling the means alone left one +12.0 ps
+# from its partners at SS once the S3 containers had gates of their own (run r27).
+set crossing_skew_cells {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R
+  HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # The chain is then set for the register that needs the earliest clock, this many ps
 # earlier still, and made of these buffers
 set crossing_skew_margin 0
