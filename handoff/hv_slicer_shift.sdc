@@ -7,9 +7,9 @@
 # mean arrival of each clock at the registers, early and late, measured in ps on the routed layout
 # at that corner.
 set mean_arrivals {
-    SS {clk {230.8 270.9} cfg_clk {235.5 272.9}}
-    TT {clk {170.4 198.9} cfg_clk {172.5 199.0}}
-    FF {clk {136.8 159.1} cfg_clk {136.3 156.6}}
+    SS {clk {238.4 280.7} cfg_clk {248.5 289.4}}
+    TT {clk {179.7 210.5} cfg_clk {180.4 209.1}}
+    FF {clk {147.0 171.6} cfg_clk {141.3 163.0}}
 }
 if {![info exists ::hv_slicer_corner] || ![dict exists $mean_arrivals $::hv_slicer_corner]} {
     error "set hv_slicer_corner to one of [dict keys $mean_arrivals] before reading these constraints"

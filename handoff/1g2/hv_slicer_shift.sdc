@@ -7,9 +7,9 @@
 # mean arrival of each clock at the registers, early and late, measured in ps on the routed layout
 # at that corner.
 set mean_arrivals {
-    SS {clk {226.0 266.7} cfg_clk {229.9 267.3}}
-    TT {clk {168.5 197.9} cfg_clk {170.1 196.7}}
-    FF {clk {136.7 159.9} cfg_clk {136.0 156.5}}
+    SS {clk {234.3 274.5} cfg_clk {234.9 272.6}}
+    TT {clk {174.0 202.8} cfg_clk {173.0 199.8}}
+    FF {clk {140.5 163.1} cfg_clk {138.0 158.6}}
 }
 if {![info exists ::hv_slicer_corner] || ![dict exists $mean_arrivals $::hv_slicer_corner]} {
     error "set hv_slicer_corner to one of [dict keys $mean_arrivals] before reading these constraints"
