@@ -242,3 +242,12 @@ otherwise; area is standard-cell area.
      - 4 / 14
      - 0 (routing and deck)
      - 8,278.7 / 8,583.4
+   * - `r26 <r26_power_record.rst>`_
+     - 18a5e76 (measured); bbc4905 (layouts)
+     - power of release 1.1 by unit and role; both grades laid out with held containers, timed and measured (``--only slack,electrical`` and ``power``); hold below release 1.1's on both grades
+     - +45.2 / +15.8
+     - 0
+     - +4.3 / +5.2
+     - 20 / 12
+     - not run
+     - 8,510.5 / 8,472.5
