@@ -25,6 +25,11 @@ if {$routed_slew_margin ne ""} {
   set_case_analysis 0 [get_ports scan_en]
 }
 set_clock_chains $block
+# Delay the earliest clk registers where the grade bounds the spread of the tree
+if {$register_trim_limit ne ""} {
+  trim_early_registers $register_trim_limit $register_trim_cell
+  detailed_placement
+}
 # Clock each crossing register near its own partners, where the grade asks for it
 # The cells move registers off the mean arrival, so the register from which the port
 # budgets count is picked again, as sign-off picks it.

@@ -182,6 +182,27 @@ proc set_clock_chains {block} {
   set_chain_arrival $block cfg_clk [crossing_clock_pins cfg_clk clk] $aims
 }
 
+# Delay the clk registers clocked more than the limit ahead of the latest, at the slow corner
+# One buffer goes in front of the early registers of each clock net.
+proc trim_early_registers {limit cell} {
+  set pins [register_clock_pins clk]
+  set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set latest [tcl::mathfunc::max {*}$times]
+  set groups [dict create]
+  foreach pin $pins time $times {
+    if {$time < $latest - $limit} {
+      dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set count 0
+  dict for {net group} $groups {
+    insert_buffer -buffer_cell $cell -load_pins $group -buffer_name clk_trim_$count -net_name clk_trim_$count
+    incr count
+  }
+  puts [format "Register trim: %d buffers before %d clk registers over %.1f ps ahead of the latest (%.1f ps)" \
+    $count [llength [concat {*}[dict values $groups]]] $limit $latest]
+}
+
 # Report the clock arrivals at the registers, the macros and the crossing registers
 proc report_clock_chains {block file} {
   set out [open $file w]

@@ -37,3 +37,9 @@ set crossing_skew_chain_buffer BUFx4_ASAP7_75t_SL
 # 12 ps more: cfg_clk at 60 ps rather than 5 ps took 7 ps of those paths' hold at FF (run
 # r23), and clk at 5 ps rather than at its driving cell takes more.
 set crossing_hold_uncertainty 47
+
+# Spread of the clk tree
+# With the S3 containers behind gates of their own, six registers of the engine and S2
+# were clocked 45.8 ps ahead of the latest at SS (run r27), over the clock tree check's
+# 40 ps, so those more than 34 ps ahead get a buffer in front.
+set register_trim_limit 34

@@ -154,6 +154,11 @@ set crossing_skew_cells {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L B
 set crossing_skew_margin 0
 set crossing_skew_chain_buffer $balance_buffer
 
+# The clk registers clocked more than this many ps ahead of the latest at the slow corner
+# get a buffer in front after routing; empty for none
+set register_trim_limit {}
+set register_trim_cell BUFx2_ASAP7_75t_L
+
 # Timing repair, in ps
 set setup_margin 0
 # With the S3 containers behind four gates each, the scan links between registers of
