@@ -251,3 +251,12 @@ otherwise; area is standard-cell area.
      - 20 / 12
      - not run
      - 8,510.5 / 8,472.5
+   * - `r27 <r27_record_runs.rst>`_
+     - 6f8d473 (working tree with its layouts' views)
+     - both grades signed off with ``--record``, SIGNOFF PASS; own clock tree check failed on both grades (mended in 15101a9 and 3b283be)
+     - +27.8 / +44.5
+     - 0
+     - +7.1 / +7.0
+     - 20 / 12
+     - 0 (routing and deck)
+     - 8,559.0 / 8,586.6
