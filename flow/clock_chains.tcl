@@ -183,24 +183,21 @@ proc set_clock_chains {block} {
 }
 
 # Delay the clk registers clocked more than the limit ahead of the latest, at the slow corner
-# One buffer goes in front of the early registers of each clock net.
+# Each gets a buffer of its own, which adds 10 to 20 ps; one buffer in front of a whole
+# leaf net made those registers the latest by far (run r28).
 proc trim_early_registers {limit cell} {
   set pins [register_clock_pins clk]
   set times [lmap pin $pins {get_property $pin arrival_max_rise}]
   set latest [tcl::mathfunc::max {*}$times]
-  set groups [dict create]
+  set count 0
   foreach pin $pins time $times {
     if {$time < $latest - $limit} {
-      dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name clk_trim_$count -net_name clk_trim_$count
+      incr count
     }
   }
-  set count 0
-  dict for {net group} $groups {
-    insert_buffer -buffer_cell $cell -load_pins $group -buffer_name clk_trim_$count -net_name clk_trim_$count
-    incr count
-  }
-  puts [format "Register trim: %d buffers before %d clk registers over %.1f ps ahead of the latest (%.1f ps)" \
-    $count [llength [concat {*}[dict values $groups]]] $limit $latest]
+  puts [format "Register trim: %d clk registers over %.1f ps ahead of the latest (%.1f ps) get a buffer" \
+    $count $limit $latest]
 }
 
 # Report the clock arrivals at the registers, the macros and the crossing registers

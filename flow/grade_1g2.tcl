@@ -41,5 +41,5 @@ set crossing_hold_uncertainty 47
 # Spread of the clk tree
 # With the S3 containers behind gates of their own, six registers of the engine and S2
 # were clocked 45.8 ps ahead of the latest at SS (run r27), over the clock tree check's
-# 40 ps, so those more than 34 ps ahead get a buffer in front.
-set register_trim_limit 34
+# 40 ps, so those more than 37 ps ahead get a buffer in front.
+set register_trim_limit 37
