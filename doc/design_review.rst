@@ -9,8 +9,8 @@ none) and the test or run that covers it. A second reading of the plan added
 R17 to R19, the first layout added R20, and a reading of the signed-off
 block for its hand-off to the die added R21 to R27. A reading of the plan for the
 1.2 GHz grade added R28 to R32, and the grade's layouts R33 to R43. A reading of
-the plan's power recovery for release 1.2 added R44 to R48, and the review of
-release 1.1 R49. Test names are
+the plan's power recovery for release 1.2 added R44 to R48, the review of
+release 1.1 R49, and release 1.2's layouts R50 and R51. Test names are
 the testbench's runs (``+test=NAME``); run names are the records in ``runs/``.
 
 .. list-table::
@@ -475,3 +475,24 @@ the testbench's runs (``+test=NAME``); run names are the records in ``runs/``.
        fail with a negative hold on that direction. The range 5 to 100 ps is
        timed and reported for each grade, and no longer judged.
      - ``make clock-port-margin-negative`` on both grades.
+   * - R50
+     - With the S3 containers behind gates of their own, the ``clk`` partners
+       of the 1.0 GHz grade's crossing registers moved, and levelling the
+       means alone left one ``cfg_clk`` register +12.0 ps from its partners'
+       mean at SS (run r27), over the own bound of 10 ps.
+     - medium
+     - The 1.0 GHz grade takes a delay cell on each ``cfg_clk`` register, as
+       the 1.2 GHz grade does, in LVT and RVT.
+     - The own clock tree check on the 1.0 GHz grade (run r28).
+   * - R51
+     - On the 1.2 GHz grade the earliest ``clk`` registers (the engine's state
+       and S2's valid) were clocked 45.8 ps ahead of the latest at SS, the
+       latest being single registers behind gates of their own, over the own
+       bound of 40 ps (run r27). One buffer in front of all the early
+       registers of a leaf net made them the latest by far (63.9 ps).
+     - medium
+     - After routing, each ``clk`` register more than 37 ps ahead of the latest
+       at SS gets a BUFx2 of its own, before the crossing delay cells are
+       chosen.
+     - The own clock tree check on the 1.2 GHz grade: 36.9 ps at SS and
+       22.8 ps at FF (run r28).
