@@ -1,6 +1,103 @@
 Release notes
 =============
 
+Release 1.2 (in progress, not cut)
+----------------------------------
+
+Release 1.2 lowers the workload power of both grades with the same function,
+ports, cut latency, outline, pins, reserved M7 tracks and supply straps. In
+the workload about 19.6 of the 32 containers of a header vector are neither
+selected by a live slot nor deferred (run r26), yet every container loaded the
+S3 container register and toggled the container bus, the longest and most
+heavily loaded wires of the block.
+Both grades meet the power target, but release 1.2 is not cut yet, and
+release 1.1 stays the die's release (see What is open below).
+
+Changes
+~~~~~~~
+
+* A profile write forms the profile's used-container mask from the registered
+  write data and keeps it in bits 191:160 of the macro word; the S2 read
+  returns it beside the profile, and readback is unchanged (design review
+  R45).
+* The S3 container register loads a container only when the S2 header uses
+  it, through four clock gates a container, one for each group of eight bit
+  bands (R46). The S4 slot data and index load only when the slot is live.
+  Nothing at the ports changes, and both grades take the change.
+* Each ``cfg_clk`` register of the 1.0 GHz grade has a delay cell of its own
+  (R50), and each ``clk`` register of the 1.2 GHz grade more than 37 ps ahead
+  of the latest at SS gets a buffer after routing (R51).
+* Hold is repaired with 8 ps in hand (5 before): the scan links between S3
+  registers of different gates were the least hold at FF on the first layouts
+  of both grades (run r26). Slew is repaired on the routed wires of the
+  1.0 GHz grade too.
+* The post-route stage routes the nets of any violation that the router
+  leaves once more, with the nets of the cells around it.
+* Each grade's sign-off has a goal on ``power_mw``: at most 171.6 mW
+  (1.0 GHz) and 198.2 mW (1.2 GHz), release 1.1's figures less 15% of their
+  part outside the macros.
+* The clock-port margin's negative test moves the ``cfg_clk`` port's arrival
+  past the least hold that the passing run leaves on each crossing direction,
+  so it fails on any layout and on the crossing paths; the range 5 to
+  100 ps is timed and reported for each grade (R49).
+* ``make power-record`` splits sign-off's power table by unit and cell role,
+  and ``make usage`` counts the workload's used containers.
+* The README is shorter; the history of the runs is in ``runs/`` and in these
+  notes.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz grade (run r28, release 1.1 in brackets)
+     - 1.2 GHz grade (run r27, release 1.1 in brackets)
+   * - power_mw on the workload
+     - 170.5 mW (178.2)
+     - 196.6 mW (206.3)
+   * - outside the macros
+     - 36.1 mW (43.9), 82.2%
+     - 43.8 mW (53.5), 81.9%
+   * - container bus S3 / side-band logic (mW)
+     - 5.7 / 6.9 (12.2 / 8.6)
+     - 7.0 / 8.6 (14.3 / 10.5)
+   * - worst setup, func, SS / TT / FF (ps)
+     - +27.8 / +212.4 / +263.1
+     - +44.5 / +115.7 / +152.7
+   * - worst hold, SS / TT / FF (ps)
+     - +21.7 / +13.3 / +7.1
+     - +25.6 / +14.8 / +7.0
+   * - worst setup, shift, SS / TT / FF (ps)
+     - +5,550.7 / +5,685.6 / +5,755.3
+     - +5,644.3 / +5,751.2 / +5,801.5
+   * - cells after layout, cell area
+     - 61,764, 8,669.4 um2 (56,208, 8,278.7)
+     - 61,420, 8,586.6 um2 (60,955, 8,583.4); final layout 61,560, 8,597.2
+   * - static drop, VDD / VSS
+     - 2.56% / 2.20%
+     - 2.65% / 2.78% at 2.4 and 4.8 mW a macro
+
+What each change saved and cost: the held containers took the container bus
+from 12.2 to 5.7 mW and the side-band logic from 8.6 to 7.0 mW at 1.0 GHz
+(14.3 to 6.9 and 10.5 to 8.5 mW at 1.2 GHz), for 1,400 more synthesized cells
+(the 144 clock gates and the mask's decode) and 0.7 mW more clock power at
+1.2 GHz (run r26). The hold margin of 8 ps cost 0.05 mW and 798 cells at
+1.0 GHz (run r27). The delay cells and their hold repair cost 1,380 cells and
+0.24 mW at 1.0 GHz (run r28).
+
+What is open
+~~~~~~~~~~~~
+
+* The own clock tree check fails on the 1.0 GHz grade: a ``cfg_clk``
+  register reads +40.5 ps from its partners' mean at SS on the final layout
+  (run r28), against +7.9 ps in the flow's own judgment when the delay cells
+  were chosen, and +12.0 ps without them (run r27). The cause is not found.
+* The 1.2 GHz grade's final layout, with the register trim, has not been
+  signed off from a clean checkout with ``--release``.
+* The seeded DRC draws on the final layouts were not made.
+
 Release 1.1
 -----------
 

@@ -260,3 +260,12 @@ otherwise; area is standard-cell area.
      - 20 / 12
      - 0 (routing and deck)
      - 8,559.0 / 8,586.6
+   * - `r28 <r28_final_layouts.rst>`_
+     - 3b283be (1.0 GHz, clean checkout); 972e496 (1.2 GHz)
+     - 1.0 GHz SIGNOFF PASS with ``--release``, own clock tree check fails; 1.2 GHz final layout passes its clock tree check, sign-off unfinished
+     - +27.8 / not finished
+     - 0
+     - +7.1 / not finished
+     - 20 / 12
+     - 0 in the drawn windows (1.0 GHz)
+     - 8,669.4 / 8,597.2

@@ -21,15 +21,15 @@ hv_slicer-1g2,bench_cut_latency_min,6
 hv_slicer-1g2,bench_flit_gbps,960
 hv_slicer-1g2,bench_workload_from_ns,1048.3
 hv_slicer-1g2,bench_workload_to_ns,3052.4
-hv_slicer-1g2,cell_area_um2,8586.58
+hv_slicer-1g2,cell_area_um2,8597.17
 hv_slicer-1g2,core_area_um2,30486.4
 hv_slicer-1g2,die_area_um2,32259.8
 hv_slicer-1g2,excepted_endpoints,0
 hv_slicer-1g2,exceptions,2
-hv_slicer-1g2,hold_slack_ns,0.006996
+hv_slicer-1g2,hold_slack_ns,0.007938
 hv_slicer-1g2,period_ns,0.8333
-hv_slicer-1g2,power_mw,196.639
-hv_slicer-1g2,setup_slack_ns,0.044532
+hv_slicer-1g2,power_mw,196.821
+hv_slicer-1g2,setup_slack_ns,0.044834
 hv_slicer-1g2,synth_cells,36856
 hv_slicer-1g2,timed_endpoints,45736
-hv_slicer-1g2,wire_length_um,836539
+hv_slicer-1g2,wire_length_um,836627
