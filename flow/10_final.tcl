@@ -4,6 +4,7 @@ set stage_input [file join $::env(FLOW_BUILD) 9_repair.odb]
 set stage_corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] clock_chains.tcl]
 source [file join [file dirname [info script]] crossing_skew.tcl]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -20,6 +21,13 @@ if {$routed_slew_margin ne ""} {
   unset_case_analysis [get_ports scan_en]
   upsize_slew_drivers $routed_slew_margin
   set_case_analysis 0 [get_ports scan_en]
+}
+# Choose the crossing registers' delay cells again on the routed wires, where the grade
+# has them; the port budgets count from the register nearest the mean arrival, so the
+# constraints are read again
+if {[llength $crossing_skew_cells] > 0} {
+  rechoose_crossing_skew $crossing_skew_cells
+  read_sdc $::env(FLOW_SDC)
 }
 # Hold is repaired only where it fails, since the repair also pads the ends that meet it
 # narrowly, with up to 0.6% of the cell area a call.

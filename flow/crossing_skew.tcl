@@ -120,11 +120,16 @@ proc set_crossing_skew {block cells margin chain_buffer} {
   set_chain_arrival $block cfg_clk $cfg_pins [list arrival_max_rise $chain_aim]
   set balance_buffer $balance_before
 
-  # The kind of each register's cell: a crossing register's nearest its partners' mean, any
-  # other cfg_clk register's nearest the crossing registers' mean, so that the tree's skew
-  # stays that of the crossing registers
-  # The cells of one leaf load its net alike, so a change of one moves the others a little:
-  # the choice is made again until no cell changes, three rounds at most.
+  choose_crossing_kinds $buffers $aims $others $cells
+}
+
+# The kind of each register's cell: a crossing register's nearest its partners' mean, any
+# other cfg_clk register's nearest the crossing registers' mean, so that the tree's skew
+# stays that of the crossing registers
+# The cells of one leaf load its net alike, so a change of one moves the others a little:
+# the choice is made again until no cell changes, three rounds at most.
+proc choose_crossing_kinds {buffers aims others cells} {
+  set cfg_pins [dict keys $aims]
   for {set round 1} {$round <= 3} {incr round} {
     set level [list [mean_arrival $cfg_pins arrival_max_rise] [mean_arrival $cfg_pins arrival_min_rise]]
     set round_aims $aims
@@ -160,6 +165,36 @@ proc set_crossing_skew {block cells margin chain_buffer} {
   lassign [worst_crossing_difference $aims] slow fast
   puts [format "Crossing skew: %d delay cells, worst %+.1f ps at the slow corner and %+.1f at the fast one" \
     [dict size $buffers] $slow $fast]
+}
+
+# Choose each crossing delay cell's kind again on the routed and extracted wires
+# The cells are chosen first as they are inserted, when their own nets have no wires yet.
+# Routed, a delay cell's weak output drives its wire to the register and its input loads
+# the leaf net, which put one cfg_clk register of the 1.0 GHz grade 40.5 ps late at SS
+# (run r28) where the choice had judged every one within 9.4 ps. The nets stay as routed
+# when only a cell's kind changes, so this choice sees their wires.
+proc rechoose_crossing_skew {cells} {
+  set buffers [dict create]
+  foreach buffer [get_cells cfg_clk_skew*] {
+    set output [get_pins -of_objects $buffer -filter "direction==output"]
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "is_register_clock==1"] {
+      dict set buffers $pin $buffer
+    }
+  }
+  set aims [partner_aims [crossing_pairs]]
+  set others {}
+  foreach pin [dict keys $buffers] {
+    if {![dict exists $aims $pin]} {
+      lappend others $pin
+    }
+  }
+  lassign [worst_crossing_difference $aims] slow fast
+  puts [format "Crossing skew on the routed wires: %d delay cells, %d crossing registers, worst %+.1f ps at the slow corner and %+.1f at the fast one" \
+    [dict size $buffers] [dict size $aims] $slow $fast]
+  if {[dict size $buffers] != [llength [register_clock_pins cfg_clk]]} {
+    error "[dict size $buffers] crossing delay cells for [llength [register_clock_pins cfg_clk]] cfg_clk registers"
+  }
+  choose_crossing_kinds $buffers $aims $others $cells
 }
 
 # Repair hold where it fails, with the hold uncertainty from clk to cfg_clk raised to the

@@ -73,7 +73,8 @@ endef
 $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage))))
 
 # Fill and final views
-final_inputs := $(FLOW_DIR)/9_repair.odb flow/10_final.tcl flow/m1_arms.tcl flow/slew_drivers.tcl flow/crossing_skew.tcl
+final_inputs := $(FLOW_DIR)/9_repair.odb flow/10_final.tcl flow/m1_arms.tcl flow/slew_drivers.tcl flow/crossing_skew.tcl \
+    flow/clock_chains.tcl
 FINAL_VIEWS := $(addprefix $(FLOW_DIR)/final.,odb def v) $(FLOW_DIR)/final_physical.v
 
 $(FLOW_DIR)/final.sha: $(FLOW_DIR)/9_repair.odb $(FLOW_VIEWS) FORCE
