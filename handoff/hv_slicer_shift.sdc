@@ -7,9 +7,9 @@
 # mean arrival of each clock at the registers, early and late, measured in ps on the routed layout
 # at that corner.
 set mean_arrivals {
-    SS {clk {238.4 280.7} cfg_clk {248.5 289.4}}
-    TT {clk {179.7 210.5} cfg_clk {180.4 209.1}}
-    FF {clk {147.0 171.6} cfg_clk {141.3 163.0}}
+    SS {clk {238.3 280.6} cfg_clk {244.1 284.4}}
+    TT {clk {179.6 210.4} cfg_clk {177.7 205.9}}
+    FF {clk {147.0 171.6} cfg_clk {139.5 160.9}}
 }
 if {![info exists ::hv_slicer_corner] || ![dict exists $mean_arrivals $::hv_slicer_corner]} {
     error "set hv_slicer_corner to one of [dict keys $mean_arrivals] before reading these constraints"
