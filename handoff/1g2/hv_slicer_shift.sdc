@@ -7,9 +7,9 @@
 # mean arrival of each clock at the registers, early and late, measured in ps on the routed layout
 # at that corner.
 set mean_arrivals {
-    SS {clk {234.5 274.8} cfg_clk {240.6 278.6}}
+    SS {clk {234.5 274.8} cfg_clk {240.4 278.4}}
     TT {clk {174.2 203.0} cfg_clk {177.5 204.6}}
-    FF {clk {140.6 163.2} cfg_clk {141.8 162.7}}
+    FF {clk {140.6 163.2} cfg_clk {142.0 163.0}}
 }
 if {![info exists ::hv_slicer_corner] || ![dict exists $mean_arrivals $::hv_slicer_corner]} {
     error "set hv_slicer_corner to one of [dict keys $mean_arrivals] before reading these constraints"
