@@ -496,3 +496,15 @@ the testbench's runs (``+test=NAME``); run names are the records in ``runs/``.
        chosen.
      - The own clock tree check on the 1.2 GHz grade: 36.9 ps at SS and
        22.8 ps at FF (run r28).
+   * - R52
+     - The crossing registers' delay cells were chosen as they were inserted
+       after routing, when their own nets had no wires yet. Routed, a delay
+       cell's weak output drives its wire and its input loads the leaf net:
+       the 1.0 GHz grade's final layout put one ``cfg_clk`` register 40.5 ps
+       late at SS, with a ``cfg_clk`` register skew of 50.8 ps, where the
+       choice had judged every one within 9.4 ps (run r28).
+     - medium
+     - The final stage chooses each delay cell's kind again on the routed and
+       extracted wires, before its hold repair. The nets stay as routed when
+       only a cell's kind changes, so the choice sees their wires.
+     - The own clock tree check on both grades' final layouts (run r29).
