@@ -269,3 +269,12 @@ otherwise; area is standard-cell area.
      - 20 / 12
      - 0 in the drawn windows (1.0 GHz)
      - 8,669.4 / 8,597.2
+   * - `r29 <r29_delay_cells_on_routed_wires.rst>`_
+     - c1f32f7 (the fix); clean checkouts of 3c6a9c1 (1.0 GHz) and 0f75227 (1.2 GHz)
+     - crossing delay cells chosen again on the routed wires; own clock tree check passes on both grades; both signed off with ``--record``, SIGNOFF PASS
+     - +28.0 / +44.8
+     - 0
+     - +7.1 / +7.9
+     - 20 / 12
+     - 0 in the drawn windows
+     - 8,572.2 / 8,597.4
