@@ -48,6 +48,14 @@ The own clock tree check on the final layouts built in the working tree:
    1.2 GHz  pass  fast: cfg_clk registers -3.3 ps from their clk partners' mean at worst (u_axi.write_data[13]$_DFF_P_/CLK), at most 10.0
    1.2 GHz  check_clocks: all checks passed
 
+On the 1.0 GHz grade the late ``cfg_clk`` registers of run r28 had also
+cost hold from ``clk`` to ``cfg_clk``: its final stage then inserted 1,240
+hold buffers, while with the cells chosen again it finds no hold miss and
+inserts none. The layout has 60,524 cells and 8,572.2 um2 against 61,764 and
+8,669.4 um2 in run r28, and power_mw is 170.25 mW against 170.47. On the
+1.2 GHz grade the final stage's hold repair inserted 1,269 buffers for
+5 endpoints, as before (61,562 cells against 61,560).
+
 The ``clk`` trees are those of run r28 (skew 35.5 ps SS and 23.1 ps FF at
 1.0 GHz, 36.9 and 22.8 ps at 1.2 GHz); only the final stage changed. The
 1.0 GHz grade's margin to the bound stays thin at FF (−9.1 ps against 10).
