@@ -167,7 +167,12 @@ set setup_margin 0
 set hold_margin 8
 # Hold uncertainty from clk to cfg_clk, in ps, at which hold is repaired; empty to keep the
 # constraints' (crossing_skew.tcl)
-set crossing_hold_uncertainty {}
+# With the delay cells chosen on the routed wires, clk to cfg_clk hold came out -2.7 ps at FF
+# with clk at 5 ps and cfg_clk at 60 ps at their ports (run r30), against +6.9 ps with both at
+# 5 ps, where the repair had left those paths only its margin. So hold is repaired with the
+# constraints' 35 ps of uncertainty between the clocks and 12 ps more, as on the 1.2 GHz
+# grade (grade_1g2.tcl).
+set crossing_hold_uncertainty 47
 # Slew repair on the routed wires, in percent of each limit kept in hand; empty for none
 # Without it one repair buffer's input came to 322 ps at SS against 320 on the 1.0 GHz grade
 # (run r26), and at 1.2 GHz the scan enable tree and a few repair buffers came up to 53 ps
