@@ -8,7 +8,7 @@
 # at that corner.
 set mean_arrivals {
     SS {clk {238.3 280.6} cfg_clk {244.1 284.4}}
-    TT {clk {179.6 210.4} cfg_clk {177.7 205.9}}
+    TT {clk {179.6 210.4} cfg_clk {177.7 206.0}}
     FF {clk {147.0 171.6} cfg_clk {139.5 160.9}}
 }
 if {![info exists ::hv_slicer_corner] || ![dict exists $mean_arrivals $::hv_slicer_corner]} {
