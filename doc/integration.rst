@@ -34,20 +34,20 @@ To choose a grade, the die top takes that grade's views and clocks:
      - 1.0 GHz and 500 MHz
      - 1.2 GHz and 600 MHz
    * - Sign-off of release 1.2's layouts
-     - ``hv_slicer``, passed with ``--release`` (run r28)
-     - ``hv_slicer-1g2``, passed with ``--record`` (run r27)
+     - ``hv_slicer``, passed with ``--release`` (run r30)
+     - ``hv_slicer-1g2``, passed with ``--release`` (run r30)
    * - Power on the workload, macros at the specification's 2.0 and 4.0 mW
-     - 170.5 mW (run r28)
-     - 196.6 mW (run r27)
+     - 170.3 mW (run r29)
+     - 196.8 mW (run r29)
    * - Power with the limits' power per macro scaled to 2.4 and 4.8 mW (estimate)
      - not applicable
-     - about 204.6 mW
+     - about 204.8 mW
    * - Current a feed point a rail, 30 points, 0.7 V (estimate)
      - 8.1 mA
-     - 9.7 mA
+     - 9.8 mA
    * - The block's own drop, ``VDD`` / ``VSS``
-     - 2.56% / 2.20% (run r28)
-     - 2.65% / 2.78% with the macros at 2.4 and 4.8 mW (run r27)
+     - 2.56% / 2.20% (run r29)
+     - 2.65% / 2.78% with the macros at 2.4 and 4.8 mW (run r30)
 
 The faster grade draws about a fifth more current through the same 30 feed
 points a rail, so the die's own drop to those points rises by as much: check
@@ -143,17 +143,17 @@ and an M9 strap of the rail cross (60 points in all, listed in
    :header-rows: 1
 
    * - Figure (TT)
-     - 1.0 GHz grade (run r28)
-     - 1.2 GHz grade (run r27)
+     - 1.0 GHz grade (run r29)
+     - 1.2 GHz grade (run r29; second drop run r30)
    * - Power on the testbench's sustained workload
-     - 170.5 mW, of which 134.4 mW in the macros (estimate)
-     - 196.6 mW, of which 152.8 mW in the macros (estimate)
+     - 170.3 mW, of which 134.4 mW in the macros (estimate)
+     - 196.8 mW, of which 152.8 mW in the macros (estimate)
    * - Static drop on ``VDD``
      - 2.56% (17.9 mV)
-     - 2.54% (17.7 mV); 2.65% with the macros at 2.4 and 4.8 mW
+     - 2.54% (17.8 mV); 2.65% with the macros at 2.4 and 4.8 mW
    * - Static drop on ``VSS``
      - 2.20%
-     - 2.77%; 2.78% with the macros at 2.4 and 4.8 mW
+     - 2.78%; 2.78% with the macros at 2.4 and 4.8 mW
 
 The specification allows 3% a rail for the block alone. The die's own drop
 adds to these figures.
@@ -189,18 +189,20 @@ that range in both modes. The figures of release 1.1 were: on the 1.0 GHz
 grade (run r18) least setup +45.2 ps at SS and least hold +2.0 ps at FF, on
 paths from ``clk`` to ``cfg_clk`` with 5 ps at ``clk`` and 60 ps at
 ``cfg_clk``; on the 1.2 GHz grade (run r24) least setup +13.4 ps and least
-hold +5.4 ps. Release 1.2's layouts are given in run r28. Each ``cfg_clk``
-register of both grades has a delay cell of its own that places it near the
-mean clock arrival of the ``clk`` registers it exchanges data with: on the
-1.2 GHz grade's final layout within +6.8 ps at SS and −3.7 ps at FF, while on
-the 1.0 GHz grade's the own check reads +40.5 ps at SS, an open fault (run
-r28). Include
+hold +5.4 ps. On release 1.2's layouts: on the 1.0 GHz grade (run r31)
+least setup +29.8 ps at SS and least hold +7.1 ps at FF, on the 1.2 GHz grade
+(run r30) least setup +8.0 ps at SS and least hold +7.6 ps at FF, both with
+``clk`` at 5 ps and ``cfg_clk`` at 60 ps. Each ``cfg_clk``
+register of both grades has a delay cell of its own, chosen on the routed
+wires, that places it near the mean clock arrival of the ``clk`` registers it
+exchanges data with: within +8.7 ps at SS and −9.1 ps at FF on the 1.0 GHz
+grade, and −5.0 ps and −3.3 ps on the 1.2 GHz grade (run r29). Include
 those paths in the die's flat timing, because these margins are thin.
 On this platform, flat timing of a die has been seen to read hold inside a
 block 4 to 6 ps worse than the block timed alone (at about 160,000 cells;
 this block has not been timed inside a die). That is more than the least hold
 over the clock-port range of the 1.0 GHz grade and about the least hold of
-either grade at FF (+7.1 ps and +7.0 ps, runs r28 and r27), so the die's own
+either grade at FF (+7.1 ps and +7.9 ps, run r29), so the die's own
 hold check at FF decides.
 
 .. list-table::
@@ -210,22 +212,22 @@ hold check at FF decides.
      - SS
      - TT
      - FF
-   * - ``clk``, 1.0 GHz grade (run r28)
+   * - ``clk``, 1.0 GHz grade (run r29)
      - 259.5
-     - 195.1
+     - 195.0
      - 159.3
    * - ``cfg_clk``, 1.0 GHz grade
-     - 269.0
-     - 194.7
-     - 152.2
-   * - ``clk``, 1.2 GHz grade (run r28)
+     - 264.2
+     - 191.8
+     - 150.2
+   * - ``clk``, 1.2 GHz grade (run r29)
      - 254.6
      - 188.6
      - 151.9
    * - ``cfg_clk``, 1.2 GHz grade
-     - 259.6
-     - 191.0
-     - 152.3
+     - 259.4
+     - 191.1
+     - 152.5
 
 The macros' branch of the ``clk`` tree is clocked ahead of the registers
 (about 33 ps at FF) to give the macro inputs their hold. The timing models
@@ -297,7 +299,7 @@ arrival, which sign-off's helper picks on the routed tree. The stand-alone
 files count from the mean itself, late in setup checks and early in hold
 checks, as a register's arrival is taken under the derates, and their clocks
 are always propagated. The means of the 1.0 GHz grade's layout of release 1.2
-(run r28), as the router measured them on its own extraction, are these (ps):
+(run r29), as the router measured them on its own extraction, are these (ps):
 
 .. list-table::
    :header-rows: 1
@@ -306,14 +308,14 @@ are always propagated. The means of the 1.0 GHz grade's layout of release 1.2
      - ``clk`` early, late
      - ``cfg_clk`` early, late
    * - SS
-     - 238.4, 280.7
-     - 248.5, 289.4
+     - 238.3, 280.6
+     - 244.1, 284.4
    * - TT
-     - 179.7, 210.5
-     - 180.4, 209.1
+     - 179.6, 210.4
+     - 177.7, 205.9
    * - FF
      - 147.0, 171.6
-     - 141.3, 163.0
+     - 139.5, 160.9
 
 ``make handoff-timing`` times the final layout with sign-off's parasitics,
 once with ``constraints/`` and once with the stand-alone files, in both modes
@@ -334,7 +336,7 @@ that the driver's delay stays out of the arcs. Their clock-to-output arcs and
 checks hold the block's own clock tree, which the timer counts only on a
 propagated clock, so propagate your clocks when you time with them. With
 20 ps edges at the inputs and 10 fF on the outputs, the 1.0 GHz grade's models
-of release 1.2 (run r28) give these times (ps):
+of release 1.2 (run r29) give these times (ps):
 
 .. list-table::
    :header-rows: 1
@@ -343,17 +345,17 @@ of release 1.2 (run r28) give these times (ps):
      - SS
      - FF
    * - ``clk`` to ``flit_data[0]``, early and late
-     - 557.7, 591.0
-     - 324.6, 337.3
+     - 557.9, 591.1
+     - 324.7, 337.4
    * - ``hv_data[5]`` setup and hold to ``clk``
-     - −15.8, 106.3
-     - −46.2, 95.0
+     - −15.9, 106.4
+     - −46.2, 95.1
    * - ``cfg_clk`` to ``s_axi_rdata[0]``, early and late
-     - 466.8, 485.3
-     - 249.9, 258.4
+     - 466.2, 486.1
+     - 250.3, 259.3
    * - ``s_axi_wdata[0]`` setup and hold to ``cfg_clk``
-     - −97.2, 176.1
-     - −69.8, 112.7
+     - −104.2, 180.0
+     - −72.4, 114.6
 
 Note that the models' setup and hold checks hold the block's clock
 uncertainty and derates, and their clock-to-output arcs do not. A model of

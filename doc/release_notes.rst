@@ -1,17 +1,17 @@
 Release notes
 =============
 
-Release 1.2 (in progress, not cut)
-----------------------------------
+Release 1.2
+-----------
 
 Release 1.2 lowers the workload power of both grades with the same function,
 ports, cut latency, outline, pins, reserved M7 tracks and supply straps. In
 the workload about 19.6 of the 32 containers of a header vector are neither
 selected by a live slot nor deferred (run r26), yet every container loaded the
 S3 container register and toggled the container bus, the longest and most
-heavily loaded wires of the block.
-Both grades meet the power target, but release 1.2 is not cut yet, and
-release 1.1 stays the die's release (see What is open below).
+heavily loaded wires of the block. Both grades meet the power target. Release
+1.2 is not cut yet, and release 1.1 stays the die's release (see What is open
+below).
 
 Changes
 ~~~~~~~
@@ -26,7 +26,8 @@ Changes
   Nothing at the ports changes, and both grades take the change.
 * Each ``cfg_clk`` register of the 1.0 GHz grade has a delay cell of its own
   (R50), and each ``clk`` register of the 1.2 GHz grade more than 37 ps ahead
-  of the latest at SS gets a buffer after routing (R51).
+  of the latest at SS gets a buffer after routing (R51). On both grades the
+  final stage chooses the delay cells' kinds again on the routed wires (R52).
 * Hold is repaired with 8 ps in hand (5 before): the scan links between S3
   registers of different gates were the least hold at FF on the first layouts
   of both grades (run r26). Slew is repaired on the routed wires of the
@@ -52,51 +53,65 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - 1.0 GHz grade (run r28, release 1.1 in brackets)
-     - 1.2 GHz grade (run r27, release 1.1 in brackets)
+     - 1.0 GHz grade (run r29, release 1.1 in brackets)
+     - 1.2 GHz grade (run r29, release 1.1 in brackets)
    * - power_mw on the workload
-     - 170.5 mW (178.2)
-     - 196.6 mW (206.3)
+     - 170.25 mW (178.22)
+     - 196.82 mW (206.29)
    * - outside the macros
-     - 36.1 mW (43.9), 82.2%
-     - 43.8 mW (53.5), 81.9%
+     - 35.87 mW (43.87), 81.8%
+     - 44.03 mW (53.54), 82.2%
    * - container bus S3 / side-band logic (mW)
-     - 5.7 / 6.9 (12.2 / 8.6)
-     - 7.0 / 8.6 (14.3 / 10.5)
+     - 5.74 / 6.93 (12.18 / 8.60)
+     - 6.95 / 8.72 (14.33 / 10.54)
    * - worst setup, func, SS / TT / FF (ps)
-     - +27.8 / +212.4 / +263.1
-     - +44.5 / +115.7 / +152.7
+     - +28.0 / +213.2 / +264.1
+     - +44.8 / +113.5 / +149.5
    * - worst hold, SS / TT / FF (ps)
-     - +21.7 / +13.3 / +7.1
-     - +25.6 / +14.8 / +7.0
+     - +21.8 / +13.3 / +7.1
+     - +27.1 / +14.6 / +7.9
    * - worst setup, shift, SS / TT / FF (ps)
-     - +5,550.7 / +5,685.6 / +5,755.3
-     - +5,644.3 / +5,751.2 / +5,801.5
+     - +5,550.4 / +5,683.6 / +5,755.8
+     - +5,653.7 / +5,751.5 / +5,802.0
+   * - clock-port range 5 to 60 ps, least setup / hold (ps)
+     - +29.8 / +7.1 (run r31)
+     - +8.0 / +7.6 (run r30)
+   * - crossing registers from their partners' mean, SS / FF (ps)
+     - +8.7 / −9.1
+     - −5.0 / −3.3
    * - cells after layout, cell area
-     - 61,764, 8,669.4 um2 (56,208, 8,278.7)
-     - 61,420, 8,586.6 um2 (60,955, 8,583.4); final layout 61,560, 8,597.2
+     - 60,555, 8,574.6 um2 (56,208, 8,278.7; run r31)
+     - 61,562, 8,597.4 um2 (60,955, 8,583.4)
+   * - SLVT cells
+     - none (none)
+     - 10.3% (8.2%)
    * - static drop, VDD / VSS
      - 2.56% / 2.20%
-     - 2.65% / 2.78% at 2.4 and 4.8 mW a macro
+     - 2.54% / 2.78%; 2.65% / 2.78% at 2.4 and 4.8 mW a macro (run r30)
 
 What each change saved and cost: the held containers took the container bus
-from 12.2 to 5.7 mW and the side-band logic from 8.6 to 7.0 mW at 1.0 GHz
-(14.3 to 6.9 and 10.5 to 8.5 mW at 1.2 GHz), for 1,400 more synthesized cells
+from 12.2 to 5.7 mW and the side-band logic from 8.6 to 6.9 mW at 1.0 GHz
+(14.3 to 7.0 and 10.5 to 8.7 mW at 1.2 GHz), for 1,400 more synthesized cells
 (the 144 clock gates and the mask's decode) and 0.7 mW more clock power at
 1.2 GHz (run r26). The hold margin of 8 ps cost 0.05 mW and 798 cells at
-1.0 GHz (run r27). The delay cells and their hold repair cost 1,380 cells and
-0.24 mW at 1.0 GHz (run r28).
+1.0 GHz (run r27). The delay cells cost 117 cells a grade; chosen again on
+the routed wires, they left the 1.0 GHz grade's final stage no hold miss to
+repair, where the first choice was followed by 1,240 hold buffers; power_mw
+fell by 0.22 mW and the cells by 1,240 between the two layouts (runs r28 and
+r29). The register trim of the 1.2 GHz grade is 108 BUFx2.
 
 What is open
 ~~~~~~~~~~~~
 
-* The own clock tree check fails on the 1.0 GHz grade: a ``cfg_clk``
-  register reads +40.5 ps from its partners' mean at SS on the final layout
-  (run r28), against +7.9 ps in the flow's own judgment when the delay cells
-  were chosen, and +12.0 ps without them (run r27). The cause is not found.
-* The 1.2 GHz grade's final layout, with the register trim, has not been
-  signed off from a clean checkout with ``--release``.
-* The seeded DRC draws on the final layouts were not made.
+* The 1.0 GHz grade's release run on commit ba8d48c (run r30) passed sign-off
+  and failed its clock-port margin by −2.7 ps of hold; commit 87c7699 repairs
+  those paths at 12 ps more uncertainty and gives +7.1 ps (run r31), but that
+  layout has not passed ``--release`` from a clean checkout.
+* The 1.2 GHz grade passed ``--release`` with every own check on commit
+  ba8d48c (run r30); it is to be run again from the commit that cuts the
+  release.
+* The seeded DRC draws on the final layouts are fewer than the 28 a grade of
+  runs r09 and r11.
 
 Release 1.1
 -----------

@@ -278,3 +278,30 @@ otherwise; area is standard-cell area.
      - 20 / 12
      - 0 in the drawn windows
      - 8,572.2 / 8,597.4
+   * - `r30 <r30_release_runs.rst>`_
+     - ba8d48c, clean checkouts
+     - both grades ``--release``: SIGNOFF PASS 30 each; 1.2 GHz own checks pass, negative tests unfinished at the commit; 1.0 GHz clock-port margin fails (hold −2.7 ps)
+     - +28.0 / +44.8
+     - 0
+     - +7.1 / +7.9
+     - 20 / 12
+     - 0 in the drawn windows
+     - 8,572.2 / 8,597.4
+   * - `r31 <r31_1g0_crossing_hold.rst>`_
+     - 87c7699 (1.0 GHz, working tree)
+     - hold from ``clk`` to ``cfg_clk`` repaired at 47 ps of uncertainty; clock-port margin +29.8 / +7.1 ps; ``--release`` in the working tree: SIGNOFF PASS 30, own checks unfinished at the commit
+     - +28.0
+     - 0
+     - +7.1
+     - 20
+     - 0 in the drawn windows
+     - 8,574.6
+   * - `r32 <r32_drc_draws.rst>`_
+     - final layouts of r29 (1.2 GHz) and r31 (1.0 GHz)
+     - three seeded DRC draws a grade, all passing; 187 of 352 windows on the 1.2 GHz grade
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in the drawn windows
+     - n/a
