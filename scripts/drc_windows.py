@@ -3,6 +3,7 @@
 import argparse
 import glob
 import json
+import multiprocessing
 import os
 import statistics
 import sys
@@ -54,6 +55,7 @@ def main():
     parser.add_argument("--json", help="write the windows of each draw here")
     parser.add_argument("--earlier", help="windows of draws on an earlier layout, as --json wrote them")
     parser.add_argument("--changed", help="windows that differ from that layout, from drc_layout_change.py")
+    parser.add_argument("--jobs", type=int, default=1, help="windows placed side by side in this many processes")
     parser.add_argument("draws", nargs="*", help="sign-off output folders of drc runs on this layout")
     args = parser.parse_args()
     columns, rows = args.grid
@@ -81,6 +83,8 @@ def main():
     if not args.draws and not args.earlier:
         print("FAIL  no draw given")
         return 1
+    # Read every draw's report and windows first, then place all windows on the grid at once
+    draws = []
     for draw in args.draws:
         report_path = os.path.join(draw, "report.json")
         with open(report_path) as handle:
@@ -95,7 +99,17 @@ def main():
         if not windows or missing:
             print(f"FAIL  {draw}: {len(windows)} windows, {len(missing)} without a report")
             return 1
-        cells = {window_cell(path, *args.die, columns, rows) for path in windows}
+        draws.append((draw, report, check, windows))
+    tasks = [(path, *args.die, columns, rows) for _, _, _, windows in draws for path in windows]
+    if args.jobs > 1:
+        with multiprocessing.Pool(args.jobs) as pool:
+            placed = pool.starmap(window_cell, tasks)
+    else:
+        placed = [window_cell(*task) for task in tasks]
+    placed = dict(zip((task[0] for task in tasks), placed))
+
+    for draw, report, check, windows in draws:
+        cells = {placed[path] for path in windows}
         if len(cells) != len(windows):
             print(f"FAIL  {draw}: {len(windows)} windows map to {len(cells)} grid cells")
             return 1
