@@ -305,3 +305,12 @@ otherwise; area is standard-cell area.
      - n/a
      - 0 in the drawn windows
      - n/a
+   * - `r33 <r33_release_runs.rst>`_
+     - 65eae4a, clean checkouts
+     - both grades ``--release``: SIGNOFF PASS 30 each, every own check and negative test passing, exit status 0; final DEFs equal to runs r31 and r29
+     - +28.0 / +44.8
+     - 0
+     - +7.1 / +7.9
+     - 20 / 12
+     - 0 in the drawn windows
+     - 8,574.6 / 8,597.4
