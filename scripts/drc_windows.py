@@ -48,6 +48,45 @@ def window_cell(path, die_width, die_height, columns, rows):
     return column, row
 
 
+def macro_windows(def_path, lef_paths, die_width, die_height, columns, rows):
+    """Grid windows that overlap a macro of the DEF, the macros' sizes from their LEFs"""
+    sizes = {}
+    for path in lef_paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif len(words) >= 4 and words[0] == "SIZE" and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    units = None
+    boxes = []
+    with open(def_path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif len(words) >= 9 and words[0] == "-" and words[2] in sizes and words[4] in ("FIXED", "PLACED"):
+                if units is None:
+                    raise ValueError(f"{def_path}: a component comes before the units")
+                x, y = float(words[6]) / units, float(words[7]) / units
+                width, height = sizes[words[2]]
+                if words[9] in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                boxes.append(db.DBox(x, y, x + width, y + height))
+    if not boxes:
+        raise ValueError(f"{def_path}: no component of the macros {sorted(sizes)}")
+    width = die_width / columns
+    height = die_height / rows
+    windows = set()
+    for column in range(columns):
+        for row in range(rows):
+            window = db.DBox(column * width, row * height, (column + 1) * width, (row + 1) * height)
+            if any(window.overlaps(box) for box in boxes):
+                windows.add((column, row))
+    return windows, len(boxes)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
@@ -55,6 +94,8 @@ def main():
     parser.add_argument("--json", help="write the windows of each draw here")
     parser.add_argument("--earlier", help="windows of draws on an earlier layout, as --json wrote them")
     parser.add_argument("--changed", help="windows that differ from that layout, from drc_layout_change.py")
+    parser.add_argument("--macros-def", help="a DEF whose macros are placed on the grid, to count the windows over them")
+    parser.add_argument("--macro-lef", action="append", default=[], help="a LEF that gives macro sizes; repeat for each")
     parser.add_argument("--jobs", type=int, default=1, help="windows placed side by side in this many processes")
     parser.add_argument("draws", nargs="*", help="sign-off output folders of drc runs on this layout")
     args = parser.parse_args()
@@ -124,9 +165,18 @@ def main():
 
     uncovered = sorted(set((c, r) for c in range(columns) for r in range(rows)) - covered)
     print(f"covered {len(covered)} of {total} windows; not yet judged: {uncovered}")
+    result = {"draws": record, "uncovered": uncovered}
+    if args.macros_def:
+        over, macros = macro_windows(args.macros_def, args.macro_lef, *args.die, columns, rows)
+        drawn = sorted(over & covered)
+        never = sorted(over - covered)
+        print(f"{len(over)} windows lie over the {macros} macros: {len(drawn)} judged, {len(never)} never drawn: {never}")
+        print(f"{total - len(over)} windows lie beside the macros: {len(covered - over)} judged, "
+              f"{len(set(uncovered) - over)} never drawn: {sorted(set(uncovered) - over)}")
+        result["over_macros"] = sorted(over)
     if args.json:
         with open(args.json, "w") as handle:
-            json.dump({"draws": record, "uncovered": uncovered}, handle, indent=1)
+            json.dump(result, handle, indent=1)
     return 0 if not uncovered else 2
 
 
