@@ -169,3 +169,25 @@ gives, and each ended with status 0:
    PASS damaged netlist rejected: tied_shift_input
    PASS damaged netlist rejected: gate_test_enable_low
    0 of 3 negative cases failed
+
+Record of the 1.0 GHz grade's final layout
+------------------------------------------
+
+``runs/signoff.csv`` held the 1.0 GHz grade's figures from run r29, on its
+layout before commit 87c7699. After the release run, ``signoff run
+signoff/hv_slicer.toml -D grade=1g0 -j 4 --record --out build/signoff/record``
+ran in the same clean checkout on the same layout (1 h 32 min beside the
+DRC draws):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5324 s
+   PASS  mutants      2 of 2 items passed, 5484 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS hv_slicer: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+It changed four rows of the file, which the commit after this record takes
+in: cell_area_um2 8572.21 to 8574.61, power_mw 170.25 to 170.254,
+setup_slack_ns 0.027992 to 0.027977 and wire_length_um 826676 to 826735.
+The 1.2 GHz grade's rows stay those of run r29, whose layout this run
+rebuilt byte for byte.
