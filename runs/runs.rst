@@ -314,3 +314,12 @@ otherwise; area is standard-cell area.
      - 20 / 12
      - 0 in the drawn windows
      - 8,574.6 / 8,597.4
+   * - `r34 <r34_drc_draws.rst>`_
+     - final layouts of r33
+     - 15 and 12 seeded DRC draws on the final layouts, every one passing; 254 and 246 of 352 windows, 201 and 198 of the 214 beside the macros
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in the drawn windows
+     - n/a
