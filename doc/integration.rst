@@ -34,11 +34,11 @@ To choose a grade, the die top takes that grade's views and clocks:
      - 1.0 GHz and 500 MHz
      - 1.2 GHz and 600 MHz
    * - Sign-off of release 1.2's layouts
-     - ``hv_slicer``, passed with ``--release`` (run r30)
-     - ``hv_slicer-1g2``, passed with ``--release`` (run r30)
+     - ``hv_slicer``, passed with ``--release`` (run r33)
+     - ``hv_slicer-1g2``, passed with ``--release`` (run r33)
    * - Power on the workload, macros at the specification's 2.0 and 4.0 mW
-     - 170.3 mW (run r29)
-     - 196.8 mW (run r29)
+     - 170.3 mW (run r33)
+     - 196.8 mW (run r33)
    * - Power with the limits' power per macro scaled to 2.4 and 4.8 mW (estimate)
      - not applicable
      - about 204.8 mW
@@ -46,8 +46,8 @@ To choose a grade, the die top takes that grade's views and clocks:
      - 8.1 mA
      - 9.8 mA
    * - The block's own drop, ``VDD`` / ``VSS``
-     - 2.56% / 2.20% (run r29)
-     - 2.65% / 2.78% with the macros at 2.4 and 4.8 mW (run r30)
+     - 2.56% / 2.20% (run r33)
+     - 2.65% / 2.78% with the macros at 2.4 and 4.8 mW (run r33)
 
 The faster grade draws about a fifth more current through the same 30 feed
 points a rail, so the die's own drop to those points rises by as much: check
@@ -143,8 +143,8 @@ and an M9 strap of the rail cross (60 points in all, listed in
    :header-rows: 1
 
    * - Figure (TT)
-     - 1.0 GHz grade (run r29)
-     - 1.2 GHz grade (run r29; second drop run r30)
+     - 1.0 GHz grade (run r33)
+     - 1.2 GHz grade (run r33)
    * - Power on the testbench's sustained workload
      - 170.3 mW, of which 134.4 mW in the macros (estimate)
      - 196.8 mW, of which 152.8 mW in the macros (estimate)
@@ -189,21 +189,20 @@ that range in both modes. The figures of release 1.1 were: on the 1.0 GHz
 grade (run r18) least setup +45.2 ps at SS and least hold +2.0 ps at FF, on
 paths from ``clk`` to ``cfg_clk`` with 5 ps at ``clk`` and 60 ps at
 ``cfg_clk``; on the 1.2 GHz grade (run r24) least setup +13.4 ps and least
-hold +5.4 ps. On release 1.2's layouts: on the 1.0 GHz grade (run r31)
+hold +5.4 ps. On release 1.2's layouts (run r33): on the 1.0 GHz grade
 least setup +29.8 ps at SS and least hold +7.1 ps at FF, on the 1.2 GHz grade
-(run r30) least setup +8.0 ps at SS and least hold +7.6 ps at FF, both with
+least setup +8.0 ps at SS and least hold +7.6 ps at FF, both with
 ``clk`` at 5 ps and ``cfg_clk`` at 60 ps. Each ``cfg_clk``
 register of both grades has a delay cell of its own, chosen on the routed
 wires, that places it near the mean clock arrival of the ``clk`` registers it
 exchanges data with: within +8.7 ps at SS and −9.1 ps at FF on the 1.0 GHz
-grade, and −5.0 ps and −3.3 ps on the 1.2 GHz grade (run r29). Include
+grade, and −5.0 ps and −3.3 ps on the 1.2 GHz grade (run r33). Include
 those paths in the die's flat timing, because these margins are thin.
 On this platform, flat timing of a die has been seen to read hold inside a
 block 4 to 6 ps worse than the block timed alone (at about 160,000 cells;
-this block has not been timed inside a die). That is more than the least hold
-over the clock-port range of the 1.0 GHz grade and about the least hold of
-either grade at FF (+7.1 ps and +7.9 ps, run r29), so the die's own
-hold check at FF decides.
+this block has not been timed inside a die). That is about the least hold
+of either grade at FF (+7.1 ps and +7.9 ps) and over the clock-port range
+(+7.1 ps and +7.6 ps, run r33), so the die's own hold check at FF decides.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +211,7 @@ hold check at FF decides.
      - SS
      - TT
      - FF
-   * - ``clk``, 1.0 GHz grade (run r29)
+   * - ``clk``, 1.0 GHz grade (runs r31 and r33)
      - 259.5
      - 195.0
      - 159.3
@@ -220,7 +219,7 @@ hold check at FF decides.
      - 264.2
      - 191.8
      - 150.2
-   * - ``clk``, 1.2 GHz grade (run r29)
+   * - ``clk``, 1.2 GHz grade (runs r29 and r33)
      - 254.6
      - 188.6
      - 151.9
@@ -299,7 +298,7 @@ arrival, which sign-off's helper picks on the routed tree. The stand-alone
 files count from the mean itself, late in setup checks and early in hold
 checks, as a register's arrival is taken under the derates, and their clocks
 are always propagated. The means of the 1.0 GHz grade's layout of release 1.2
-(run r29), as the router measured them on its own extraction, are these (ps):
+(runs r31 and r33), as the router measured them on its own extraction, are these (ps):
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +311,7 @@ are always propagated. The means of the 1.0 GHz grade's layout of release 1.2
      - 244.1, 284.4
    * - TT
      - 179.6, 210.4
-     - 177.7, 205.9
+     - 177.7, 206.0
    * - FF
      - 147.0, 171.6
      - 139.5, 160.9
@@ -336,7 +335,7 @@ that the driver's delay stays out of the arcs. Their clock-to-output arcs and
 checks hold the block's own clock tree, which the timer counts only on a
 propagated clock, so propagate your clocks when you time with them. With
 20 ps edges at the inputs and 10 fF on the outputs, the 1.0 GHz grade's models
-of release 1.2 (run r29) give these times (ps):
+of release 1.2 (run r33) give these times (ps):
 
 .. list-table::
    :header-rows: 1
@@ -348,14 +347,14 @@ of release 1.2 (run r29) give these times (ps):
      - 557.9, 591.1
      - 324.7, 337.4
    * - ``hv_data[5]`` setup and hold to ``clk``
-     - −15.9, 106.4
+     - −15.8, 106.4
      - −46.2, 95.1
    * - ``cfg_clk`` to ``s_axi_rdata[0]``, early and late
-     - 466.2, 486.1
-     - 250.3, 259.3
+     - 465.8, 484.9
+     - 250.2, 259.1
    * - ``s_axi_wdata[0]`` setup and hold to ``cfg_clk``
-     - −104.2, 180.0
-     - −72.4, 114.6
+     - −104.2, 180.1
+     - −72.4, 114.7
 
 Note that the models' setup and hold checks hold the block's clock
 uncertainty and derates, and their clock-to-output arcs do not. A model of

@@ -9,9 +9,9 @@ ports, cut latency, outline, pins, reserved M7 tracks and supply straps. In
 the workload about 19.6 of the 32 containers of a header vector are neither
 selected by a live slot nor deferred (run r26), yet every container loaded the
 S3 container register and toggled the container bus, the longest and most
-heavily loaded wires of the block. Both grades meet the power target. Release
-1.2 is not cut yet, and release 1.1 stays the die's release (see What is open
-below).
+heavily loaded wires of the block. Both grades meet the power target and pass
+``--release`` from one commit (run r33). Release 1.2 is not cut yet, and
+release 1.1 stays the die's release (see What is open below).
 
 Changes
 ~~~~~~~
@@ -53,8 +53,8 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - 1.0 GHz grade (run r29, release 1.1 in brackets)
-     - 1.2 GHz grade (run r29, release 1.1 in brackets)
+     - 1.0 GHz grade (run r33, release 1.1 in brackets)
+     - 1.2 GHz grade (run r33, release 1.1 in brackets)
    * - power_mw on the workload
      - 170.25 mW (178.22)
      - 196.82 mW (206.29)
@@ -65,29 +65,29 @@ Figures
      - 5.74 / 6.93 (12.18 / 8.60)
      - 6.95 / 8.72 (14.33 / 10.54)
    * - worst setup, func, SS / TT / FF (ps)
-     - +28.0 / +213.2 / +264.1
+     - +28.0 / +212.4 / +264.1
      - +44.8 / +113.5 / +149.5
    * - worst hold, SS / TT / FF (ps)
      - +21.8 / +13.3 / +7.1
      - +27.1 / +14.6 / +7.9
    * - worst setup, shift, SS / TT / FF (ps)
-     - +5,550.4 / +5,683.6 / +5,755.8
+     - +5,550.5 / +5,685.4 / +5,755.4
      - +5,653.7 / +5,751.5 / +5,802.0
    * - clock-port range 5 to 60 ps, least setup / hold (ps)
-     - +29.8 / +7.1 (run r31)
-     - +8.0 / +7.6 (run r30)
+     - +29.8 / +7.1
+     - +8.0 / +7.6
    * - crossing registers from their partners' mean, SS / FF (ps)
      - +8.7 / −9.1
      - −5.0 / −3.3
    * - cells after layout, cell area
-     - 60,555, 8,574.6 um2 (56,208, 8,278.7; run r31)
+     - 60,555, 8,574.6 um2 (56,208, 8,278.7)
      - 61,562, 8,597.4 um2 (60,955, 8,583.4)
    * - SLVT cells
      - none (none)
      - 10.3% (8.2%)
    * - static drop, VDD / VSS
      - 2.56% / 2.20%
-     - 2.54% / 2.78%; 2.65% / 2.78% at 2.4 and 4.8 mW a macro (run r30)
+     - 2.54% / 2.78%; 2.65% / 2.78% at 2.4 and 4.8 mW a macro
 
 What each change saved and cost: the held containers took the container bus
 from 12.2 to 5.7 mW and the side-band logic from 8.6 to 6.9 mW at 1.0 GHz
@@ -103,15 +103,17 @@ r29). The register trim of the 1.2 GHz grade is 108 BUFx2.
 What is open
 ~~~~~~~~~~~~
 
-* The 1.0 GHz grade's release run on commit ba8d48c (run r30) passed sign-off
-  and failed its clock-port margin by −2.7 ps of hold; commit 87c7699 repairs
-  those paths at 12 ps more uncertainty and gives +7.1 ps (run r31), but that
-  layout has not passed ``--release`` from a clean checkout.
-* The 1.2 GHz grade passed ``--release`` with every own check on commit
-  ba8d48c (run r30); it is to be run again from the commit that cuts the
-  release.
+* Both grades passed ``make signoff SIGNOFF_ARGS=--release`` and ``make
+  signoff-1g2 SIGNOFF_ARGS=--release`` on clean checkouts of commit 65eae4a,
+  with every own check and negative test (run r33). The 1.0 GHz grade's
+  layout change of commit 87c7699 (31 hold buffers on the paths from ``clk``
+  to ``cfg_clk``, run r31) is in that layout.
 * The seeded DRC draws on the final layouts are fewer than the 28 a grade of
-  runs r09 and r11.
+  runs r09 and r11: 15 on the 1.2 GHz grade and 12 on the 1.0 GHz grade, all
+  passing with no marker, which judge 254 and 246 of the 352 windows (runs
+  r32 and r34).
+* Release 1.2 is cut once those draws are made; until then release 1.1 stays
+  the die's release.
 
 Release 1.1
 -----------

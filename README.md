@@ -14,50 +14,47 @@ The block comes in two grades from the same RTL and scripts, which fit the
 same place on the die: the 1.0 GHz grade (`hv_slicer`, 800 Gb/s a cut) and the
 1.2 GHz grade (`hv_slicer-1g2`, 960 Gb/s). Release 1.2 lowers the power of
 both by holding the containers that no live slot selects and no profile
-defers (see [doc/release_notes.rst](doc/release_notes.rst)). Both grades meet the power target, and
-release 1.2 is not cut yet: the 1.2 GHz grade passed `--release` with its own
-checks on a clean checkout (run r30), but the 1.0 GHz grade's clock-port
-margin failed in that run and its layout was changed (run r31), so release
-1.1 stays the die's release until both grades pass from one commit (see What
-is open).
+defers (see [doc/release_notes.rst](doc/release_notes.rst)). Both grades meet
+the power target, and both passed `--release` with every own check and
+negative test on clean checkouts of one commit, 65eae4a (run r33). Release
+1.2 is not cut yet: the seeded DRC draws on its final layouts that the review
+of release 1.1 asks for are not all made, so release 1.1 stays the die's
+release (see What is open).
 
 ![Routed layout of the 1.0 GHz grade](doc/layout.png)
 
 ## Targets and results
 
-Sign-off figures come from run r29: `signoff run ... --record` on clean
-checkouts of commits 3c6a9c1 (1.0 GHz) and 0f75227 (1.2 GHz), built from
-empty build folders and homes, `SIGNOFF PASS` with 29 checks passed on each
-grade. The 1.2 GHz grade's own checks come from run r30, `make signoff-1g2
-SIGNOFF_ARGS=--release` on a clean checkout of commit ba8d48c, which built
-the layout of run r29 byte for byte. The 1.0 GHz grade's layout was changed
-after run r30 by commit 87c7699 (31 more hold buffers on the paths from
-`clk` to `cfg_clk`); its own checks come from run r31 on that layout, whose
-sign-off slacks lie within 0.1 ps of run r29's. The records are in
-[runs/](runs/runs.rst).
+Sign-off figures come from run r33: `make signoff SIGNOFF_ARGS=--release`
+and `make signoff-1g2 SIGNOFF_ARGS=--release` on clean checkouts of commit
+65eae4a, built from empty build folders and homes, `SIGNOFF PASS` with 30
+checks passed on each grade, every own check and negative test that `make`
+runs passing, and exit status 0. Both final DEFs are byte-equal to those of the runs before
+(run r31 for the 1.0 GHz grade, runs r29 and r30 for the 1.2 GHz grade).
+The figures recorded in `runs/signoff.csv` come from `--record` runs of their own: run r33 for the 1.0 GHz grade's final layout, run r29 for the 1.2 GHz grade's. The records are in [runs/](runs/runs.rst).
 
 | Target (specification) | 1.0 GHz grade | 1.2 GHz grade | Check |
 |---|---|---|---|
 | `clk` at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, +28.0 ps worst setup | 833.3 ps, +44.8 ps worst setup | sign-off `slack` |
 | Hold at FF, 10 ps uncertainty (at least +6.6 / +5.4 ps) | +7.1 ps | +7.9 ps | sign-off `slack` |
-| Setup and hold over the clock-port range 5 to 60 ps (hold at least +2.0 / +5.4 ps) | +29.8 / +7.1 ps (run r31) | +8.0 / +7.6 ps (run r30) | own `clock-port-margin` |
+| Setup and hold over the clock-port range 5 to 60 ps (hold at least +2.0 / +5.4 ps) | +29.8 / +7.1 ps | +8.0 / +7.6 ps | own `clock-port-margin` |
 | Power on the workload, goal of release 1.2 | 170.25 mW (at most 171.6) | 196.82 mW (at most 198.2) | sign-off `power`, `goals` |
 | Power outside the macros, at most 85% of release 1.1's | 35.87 mW, 81.8% of 43.87 | 44.03 mW, 82.2% of 53.54 | sign-off `power` less `macro_power_mw` |
 | `cfg_clk` registers within 10 ps of their `clk` partners' mean (own bound) | +8.7 ps SS, −9.1 ps FF | −5.0 ps SS, −3.3 ps FF | own `check-clocks` |
 | `clk` register skew at most 40 ps (own bound) | 35.5 ps SS, 23.1 ps FF | 36.9 ps SS, 22.8 ps FF | own `check-clocks` |
 | Cut latency exactly 6 cycles | 6 in all runs | 6 in all runs | sign-off `bench` |
 | Throughput on the workload | 800 Gb/s | 960 Gb/s | sign-off `bench`, `goals` |
-| Cells (at most 108,000 synthesized) | 37,371 synthesized, 60,555 after layout (run r31) | 36,856 synthesized, 61,562 after layout | sign-off `size`, `placed_cells` |
-| Cell area | 8,574.6 um2 (run r31) | 8,597.4 um2 | sign-off `cell_area_um2` |
+| Cells (at most 108,000 synthesized) | 37,371 synthesized, 60,555 after layout | 36,856 synthesized, 61,562 after layout | sign-off `size`, `placed_cells` |
+| Cell area | 8,574.6 um2 | 8,597.4 um2 | sign-off `cell_area_um2` |
 | Outline 311.148 x 103.680 um, pins and straps of release 1.0 | equal abstract and pin table | equal abstract and pin table | sign-off `rebuilt`, own abstract check |
 | SLVT at most 25% of cells | 0% | 10.3% (release 1.1: 8.2%) | final DEF |
-| Static drop at most 3% a rail | 2.56% `VDD`, 2.20% `VSS` | 2.54% / 2.78%; 2.65% / 2.78% at 2.4 and 4.8 mW a macro (run r30) | sign-off `ir`; the grade's own `ir` run |
+| Static drop at most 3% a rail | 2.56% `VDD`, 2.20% `VSS` | 2.54% / 2.78%; 2.65% / 2.78% at 2.4 and 4.8 mW a macro | sign-off `ir`; the grade's own `ir` run |
 | Electrical limits, DRC and LVS | met; 0 markers in the drawn windows | met; 0 markers in the drawn windows | sign-off |
 
 Limits of these figures: the two macros have typical-only timing views and no
 power model beyond what Liberty and the specification's power per macro give,
 so timing through them, power and drop are estimates; sign-off's `drc` judges
-71 of the die's 352 windows a draw (the seeded draws of run r32 add to that);
+71 of the die's 352 windows a draw (the seeded draws of runs r32 and r34 add to that);
 `lvs` traces the GDS's metal and vias to the cells' pins, since the kit has
 no LVS deck; `rtl` rests on random simulation for 11 compare points. The
 history of the runs is in [runs/](runs/runs.rst) and in the release notes.
@@ -70,43 +67,35 @@ Closed:
   benches of their own and a negative run for each), the power goals in each
   grade's sign-off, the power record by unit and role, and the workload's
   container usage. Both grades meet the target with about 3 points in hand
-  (runs r26 to r29).
+  (runs r26 to r29, confirmed in run r33).
 - The own clock tree check on both grades: the crossing registers' delay
   cells are chosen again on the routed wires (design review R52, run r29).
-- The 1.2 GHz grade: `make signoff-1g2 SIGNOFF_ARGS=--release` on a clean
-  checkout of commit ba8d48c with an empty home and build folder, `SIGNOFF
-  PASS hv_slicer-1g2: 30 passed`, the second `ir` run at 2.4 and 4.8 mW
-  (2.65% / 2.78%) and every own check (routed layout, clock tree,
-  clock-port margin, scan shift, bus plan, power record, hand-off checks,
-  abstract and pages); its negative tests were still running when this
-  commit was made (run r30).
 - The 1.0 GHz grade's clock-port margin: −2.7 ps of hold in run r30, +7.1 ps
-  after commit 87c7699 (run r31), and +5.6 ps even at 5 to 100 ps.
+  after commit 87c7699 (runs r31 and r33), and +5.6 ps even at 5 to 100 ps.
+- The release runs of both grades from one commit (run r33): `make signoff
+  SIGNOFF_ARGS=--release` and `make signoff-1g2 SIGNOFF_ARGS=--release` on
+  clean checkouts of commit 65eae4a with empty homes and build folders,
+  `SIGNOFF PASS` with 30 checks passed on each, the second `ir` run of the
+  1.2 GHz grade at 2.4 and 4.8 mW (2.65% / 2.78%), every own check and every
+  negative test, exit status 0. The negative tests of the routed layout
+  check, the clock tree check and the scan shift, which `make signoff` runs
+  only on the 1.2 GHz grade, were run by hand on the 1.0 GHz grade's same
+  layout and passed. The 1.0 GHz grade's final layout was then signed off once more with `--record` (`SIGNOFF PASS`, 29 passed), which updated its row of `runs/signoff.csv`.
 - The clock-port margin's negative test fails on any layout, on the crossing
   paths it guards (design review R49).
 - Review rows R44 to R52, integration notes, bus plans and hand-off views of
   both grades' final layouts.
-- CI (`.ci/run`): CI PASS in 848 s on a clean checkout of commit 1d6a85d with an empty home; the commits after it change only records and documents.
+- CI (`.ci/run`): CI PASS in 982 s on a clean checkout of commit 1f24344 with an empty home; the commits after it change only records and documents.
 
 Open:
 
-- The 1.0 GHz grade's layout of commit 87c7699 has not been signed off
-  with `--release` from a clean checkout. In the working tree, `make signoff
-  SIGNOFF_ARGS=--release` at commit 1d6a85d ended `SIGNOFF PASS hv_slicer:
-  30 passed`, the record within bounds (run r31); its own checks were still
-  running when this commit was made, and those run by hand on that layout
-  (clock tree, clock-port margin) pass.
-- Commit 87c7699 changes the settings file that both grades read, so the
-  1.2 GHz grade's release run is to be repeated from a later commit too; the grade's
-  own settings give the same values as before, so its layout is expected to
-  come out equal to that of run r30, which was not yet checked.
 - The seeded DRC draws on the final layouts that the review asks for (as many
-  as runs r09 and r11 made, 28 a grade besides the default) were not all
-  made: a draw took 45 to 55 minutes on the loaded machine. Three seeded
-  draws a grade passed with no marker (run r32): with the default draw they
-  cover 187 of 352 windows on the 1.2 GHz grade; on the 1.0 GHz grade they
-  were made on the layout of run r29, and 35 of their windows are unchanged
-  in the final layout, which its own sign-off draw brings to 96.
+  as runs r09 and r11 made, 28 a grade besides the default) are not all made:
+  15 on the 1.2 GHz grade and 12 on the 1.0 GHz grade, every one passing with
+  no marker (runs r32 and r34). With the default draw they judge 254 and 246
+  of the 352 windows, 201 and 198 of the 214 that lie beside the macros; a
+  draw took 37 to 57 minutes several side by side, and the last ones added 1 to
+  4 windows each.
 - So release 1.2 is not cut; release 1.1 stays the die's release.
 - Nothing is in [signoff/pending](signoff/pending).
 
@@ -176,10 +165,11 @@ picture of the 1.2 GHz grade; the specification is
   the edge at which the write takes effect, so it accepts either outcome and
   checks that the headers agree with the CTRL value read back.
 - DRC over the whole die is not reached: each sign-off run draws 71 of the
-  352 windows, and the seeded draws on release 1.2's final layouts cover
-  187 windows of the 1.2 GHz grade and 96 of the 1.0 GHz grade's final
-  layout (run r32); see What is open.
-- The least hold at FF inside the block (+7.1 ps at 1.0 GHz, +7.9 ps at 1.2 GHz, run r29) is about what flat
+  352 windows, and the seeded draws on release 1.2's final layouts judge 254
+  windows of the 1.2 GHz grade and 246 of the 1.0 GHz grade (run r34). The
+  draws seldom fall over the macros (85 and 90 of the 138 windows there were
+  never drawn); see What is open.
+- The least hold at FF inside the block (+7.1 ps at 1.0 GHz, +7.9 ps at 1.2 GHz, run r33) is about what flat
   timing of a die has been seen to lose against a block timed alone on this
   platform (4 to 6 ps, at about 160,000 cells); the block has not been timed
   inside a die, and the integration notes leave that hold check to the die.
@@ -187,7 +177,7 @@ picture of the 1.2 GHz grade; the specification is
   1.2 GHz grade has a buffer in front of its earliest `clk` registers; the
   flow chooses them on its own extraction after routing, and the delay cells
   once more on the routed wires. The 1.0 GHz grade's crossing registers keep
-  0.9 ps to the own bound of 10 ps at FF (−9.1 ps, run r29).
+  0.9 ps to the own bound of 10 ps at FF (−9.1 ps, run r33).
 - The stand-alone constraints give each corner's mean clock arrival as one
   number, where sign-off's helper takes a register's; `make handoff-timing`
   allows 3.0 ps between them.
