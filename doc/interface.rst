@@ -237,7 +237,10 @@ There are two tables, 0 and 1, of 64 profiles each. One table is active and
 is read by the headers; the other is the *shadow*, which software writes and
 reads back. A swap exchanges the two (see `SWAP`_). Neither reset changes the
 tables' contents, and their contents after power-up are not defined, so
-software writes every profile that it uses before it enables traffic.
+software writes every profile that it uses before it enables traffic. In a row
+none of whose words has been written since power-up, the data and parity of
+the containers that it selects or defers are undefined. Kinds, indices, ages
+and counts follow the rules of this document.
 
 A profile is five 32-bit words:
 
@@ -346,8 +349,9 @@ Six 32-bit counters count events on ``clk``. They wrap at 2\ :sup:`32`.
 
 Each event is counted a fixed number of cycles, at most 8, after the edge at
 which its header is accepted (or, for a flush, at which traffic enable falls).
-A counter read returns the counter's value at one ``clk`` edge between the
-acceptance of the read address and the read response. A clear of counter k
+A counter read returns the value that the counter holds just before one
+``clk`` edge from the edge that accepts the read address to the edge that
+raises ``s_axi_rvalid``. A clear of counter k
 takes effect at one ``clk`` edge between the acceptance of the write and its
 response: the counter is then set to the number of its events at that same
 edge, so no event is lost or counted twice.
@@ -363,13 +367,20 @@ in either order. Once a handshake has occurred on any of AW, W or AR, the
 slave accepts nothing on AR, and only the missing half of the write on AW or
 W, until the access is complete. If a read address and a write address (or
 write data) are accepted at the same edge, the write is performed first and
-the read after it. A write is complete when its B handshake has occurred, a
-read when its R handshake has occurred. ``s_axi_bvalid`` and ``s_axi_rvalid``
-stay 1 until the master accepts the response.
+the read after it, and ``s_axi_rvalid`` rises after ``s_axi_bvalid``. A write
+is complete when its B handshake has occurred, a read when its R handshake has
+occurred. ``s_axi_bvalid`` and ``s_axi_rvalid`` stay 1 until the master
+accepts the response. The slave is idle again from the B or R handshake that
+completes an access (for a read accepted with a write half, the later of the
+two handshakes), so its readies are 1 in the next ``cfg_clk`` cycle unless a
+reset holds them at 0. The slave answers an access within four ``cfg_clk``
+cycles of the edge that accepts it (its later half, for a write), or, for a
+read accepted with a write half, of that write's response.
 
 The slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` at 0
-while either reset is in progress (see `Resets`_), and for at most four
-``cfg_clk`` cycles after it ends. A master may present a request in the first
+while the configuration reset is in progress, during a core reset as given
+under `Core reset (rst_n alone)`_, and for at most four ``cfg_clk`` cycles
+after either ends (see `Resets`_). A master may present a request in the first
 cycle after a reset ends; it is accepted once the ready rises.
 
 Responses are OKAY (0) or SLVERR (2). The address bits 1:0 are ignored. Bytes
@@ -440,9 +451,10 @@ flushes the banks (`Flush`_).
 STATUS
 ~~~~~~
 
-Bit 0 is the active table, 0 after ``cfg_rst_n``. Bit 8 is set while a core
-reset is in progress and the configuration side is not itself in reset, and
-stays set until software writes 1 to it (with ``s_axi_wstrb[1]``). It tells
+Bit 0 is the active table, 0 after ``cfg_rst_n``. Bit 8 is set by a core reset
+that is in progress at a ``clk`` edge three or more edges after the
+configuration reset ends, and stays set until software writes 1 to it (with
+``s_axi_wstrb[1]``). It tells
 software that the core was reset, and with it traffic enable, the counters and
 the banks.
 
@@ -528,7 +540,8 @@ Resets
 ------
 
 Both resets are synchronous and active low, and must be released by the die's
-reset controller synchronously to their own clocks. The minimum lengths are:
+reset controller synchronously to their own clocks. A reset ends at the first
+edge of its clock at which it is sampled high. The minimum lengths are:
 
 .. list-table::
    :header-rows: 1
@@ -557,16 +570,17 @@ Let edge r be the first ``clk`` edge at which ``rst_n`` is sampled low.
   accepted after the reset and of flushes that begin after it.
 * The tables, the active table and the other configuration state are kept.
   An AXI access that was accepted before the reset completes exactly once,
-  with its normal outcome, except that a counter read returns 0 when it is
-  captured while the counters are held in reset, and a CTRL write that takes
-  effect at an edge at which ``rst_n`` is sampled low, or at the first edge
-  at which it is sampled high again, cannot enable traffic. No header is
+  with its normal outcome, except that a CTRL write that takes effect at an
+  edge at which ``rst_n`` is sampled low, or at the first edge at which it is
+  sampled high again, cannot enable traffic. The counters are 0 after every
+  edge from r+2 through the second edge at which ``rst_n`` is sampled high
+  again, and a counter read captured there returns 0. No header is
   accepted from edge r through the second edge at which ``rst_n`` is sampled
   high again.
 * STATUS bit 8 is set.
-* The configuration slave accepts no new access from at most two
-  ``cfg_clk`` edges after edge r until at most four ``cfg_clk`` cycles
-  after the core reset has ended.
+* The configuration slave accepts no new access from the second ``cfg_clk``
+  edge after edge r (a ``cfg_clk`` edge at r is not counted) until at most
+  four ``cfg_clk`` cycles after the core reset has ended.
 
 Configuration reset (``cfg_rst_n`` alone)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -575,15 +589,18 @@ Configuration reset (``cfg_rst_n`` alone)
 * Traffic enable is cleared, which flushes the banks (`Flush`_), counted as
   flush drops.
 * The active table becomes 0. STATUS bit 8 is cleared. An access in progress
-  is abandoned with no response; a profile write in progress is either
-  stored whole or not at all.
+  is abandoned with no response. It takes effect whole, at the latest at the
+  second ``clk`` edge after the reset starts, or not at all, and a profile
+  write in progress is likewise stored whole or not at all.
 * The counters and the pipeline are not reset: headers accepted before the
   reset give their flits as usual.
 
 Both together
 ~~~~~~~~~~~~~
 
-The outcomes of both lists apply.
+The outcomes of both lists apply. STATUS bit 8 is set only if the core reset
+is still in progress at the third ``clk`` edge after the configuration reset
+ends.
 
 Power-up
 ~~~~~~~~

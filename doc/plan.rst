@@ -283,8 +283,10 @@ before any header could be accepted again, and the crossing of the core reset
 to the configuration side. Only control state is reset; data registers are
 not.
 
-Data registers are clock-gated by their stage valid, and head and
-configuration registers by their load enables, through ``clock_gate`` with
+Data registers are clock-gated by their stage valid, except the S1 registers,
+which are gated by ``hv_valid``, and the S3 container register, which is gated
+by ``s2_valid`` and the used mask (`Held containers`_). Head and configuration
+registers are gated by their load enables. Every gate is a ``clock_gate`` with
 ``scan_en`` on the test enable. A gate in front of a register that is reset
 is also enabled while that reset is asserted.
 
@@ -475,9 +477,10 @@ paths. A second chain delays ``cfg_clk`` to the arrival of the ``clk``
 registers it exchanges data with. Both chains are set on estimated wires after
 the tree and again on extracted wires after routing. In the 1.2 GHz grade the
 mean alone left single ``cfg_clk`` registers up to 20 ps from their own
-partners at SS, so there the chain is of SLVT buffers and every ``cfg_clk``
+partners at SS, so there the chain is of SLVT buffers (design review R41). The
+1.0 GHz grade keeps a chain of LVT buffers. In both grades every ``cfg_clk``
 register gets a delay cell of its own, chosen to place it near its partners'
-mean arrival at both corners (design review R41).
+mean arrival at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +538,7 @@ the long buses.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 7310cc0, the last commit that changed ``rtl/``.
+The RTL was frozen at commit 7310cc0.
 The first full pass (runs r03 to r06) called for no RTL change: its misses
 were all in the layout (the drop at the bank macros, the GDS merge, one port
 buffer and the M6 pads of the macro grids' via stacks) and were mended there,
@@ -544,4 +547,14 @@ event counters, meets timing after repair. The outline was fixed from the
 synthesis at R = 32 at 311.148 x 103.680 um, 46.01% starting utilization
 (6,419.7 um2 of cells with scan flops and 7,606.5 um2 of macros over a core
 of 30,486 um2). From here on, an RTL change needs a reason from a report, a
-review finding or a failing test, and is recorded with it.
+review finding or a failing test, and is recorded with it. Two changes have
+been made since the freeze:
+
+* Commit 435f91b loads the S1 registers on ``hv_valid`` alone. In the 1.2 GHz
+  grade the enable of the S1 clock gate missed setup by 39 ps at SS from
+  ``cfg_rst_n`` (design review R33). The resets and traffic enable still
+  decide ``s1_valid``, which every reader of the S1 registers waits for, so
+  nothing changes at the ports.
+* Commit 3cc4003 holds the S3 containers that no live slot selects and no
+  profile defers, and loads the S4 slot data only for live slots. It lowers
+  the power outside the macros for release 1.2 (`Held containers`_).
