@@ -1,6 +1,10 @@
 # Abstract view check
 
-source [file join [file dirname [info script]] .. flow settings.tcl]
+set settings_file [file join [file dirname [info script]] .. flow settings.tcl]
+if {[info exists ::env(CHECK_SETTINGS)]} {
+  set settings_file $::env(CHECK_SETTINGS)
+}
+source $settings_file
 set lef_file $::env(CHECK_ABSTRACT_LEF)
 set db_file $::env(CHECK_ABSTRACT_DB)
 
@@ -33,6 +37,16 @@ proc um {value} {
 proc rect_text {rect} {
   return "([join [lmap value $rect {um $value}] { }])"
 }
+
+# Reservation of the specification (Plan of hv_slicer: Layers)
+# The abstract is held to this figure, not to the settings that built it, so that a
+# setting moved away from it fails here whatever layout and abstract it gives.
+set target_reserved_layer M7
+set target_track_step 3
+check [expr {$reserved_layer eq $target_reserved_layer}] \
+  "setting reserved_layer $reserved_layer equals the specification's $target_reserved_layer"
+check [expr {$reserved_track_step == $target_track_step}] \
+  "setting reserved_track_step $reserved_track_step equals the specification's $target_track_step"
 
 # Read the routed layout
 puts "Reading $db_file"
@@ -437,7 +451,7 @@ proc under_cover {layer rect} {
 }
 
 # Reserved M7 tracks: the layout's blockages, and open in the LEF with their spacing
-set reserved [$tech findLayer $reserved_layer]
+set reserved [$tech findLayer $target_reserved_layer]
 set grid_x [[$block findTrackGrid $reserved] getGridX]
 set half_width [expr {[$reserved getWidth] / 2}]
 set keepout [expr {$half_width + [$reserved getSpacing]}]
@@ -452,7 +466,7 @@ set reserved_x {}
 set used_x {}
 set index 0
 foreach x $grid_x {
-  if {$index % $reserved_track_step == 0} {
+  if {$index % $target_track_step == 0} {
     lappend reserved_x $x
   } else {
     lappend used_x $x
@@ -464,10 +478,10 @@ set misplaced [lmap x $used_x {expr {[dict exists $layout_blocked $x] ? [um $x] 
 set first_track [lindex $grid_x 0]
 check [expr {[llength $reserved_x] > 0 && $first_track >= 0 && $first_track < [$reserved getPitchX]
     && [llength $unmarked] == 0 && [llength $misplaced] == 0}] \
-  "[llength $reserved_x] of [llength $grid_x] $reserved_layer tracks reserved, every third from the first at\
-    x [um $first_track], each with the layout's full-height blockage and no other[summary [concat $unmarked $misplaced]]"
+  "[llength $reserved_x] of [llength $grid_x] $target_reserved_layer tracks reserved, one in $target_track_step from the first\
+    at the west edge (x [um $first_track]), each with the layout's full-height blockage and no other[summary [concat $unmarked $misplaced]]"
 
-set m7_rects [expr {[dict exists $lef_obstructions $reserved_layer] ? [dict get $lef_obstructions $reserved_layer] : {}}]
+set m7_rects [expr {[dict exists $lef_obstructions $target_reserved_layer] ? [dict get $lef_obstructions $target_reserved_layer] : {}}]
 set blocked {}
 foreach rect $m7_rects {
   lassign $rect x0 y0 x1 y1
@@ -482,17 +496,17 @@ foreach rect $m7_rects {
   }
 }
 check [expr {[llength $blocked] == 0}] \
-  "no $reserved_layer obstruction within [um $keepout] um of a reserved track's centre[summary $blocked]"
+  "no $target_reserved_layer obstruction within [um $keepout] um of a reserved track's centre[summary $blocked]"
 
 # Used M7 tracks: obstructed over the whole block
 set open_tracks {}
 foreach x $used_x {
-  if {![under_cover $reserved_layer [list [expr {$x - $half_width}] 0 [expr {$x + $half_width}] $height]]} {
+  if {![under_cover $target_reserved_layer [list [expr {$x - $half_width}] 0 [expr {$x + $half_width}] $height]]} {
     lappend open_tracks [um $x]
   }
 }
 check [expr {[llength $open_tracks] == 0}] \
-  "every one of [llength $used_x] used $reserved_layer tracks obstructed over the whole block[summary $open_tracks]"
+  "every one of [llength $used_x] used $target_reserved_layer tracks obstructed over the whole block[summary $open_tracks]"
 
 # Pins clear of the obstructions
 set touched {}
@@ -590,14 +604,14 @@ foreach net [$block getNets] {
     }
   }
 }
-set reserved_count [expr {[dict exists $counts $reserved_layer] ? [dict get $counts $reserved_layer] : 0}]
-set reserved_open [expr {[dict exists $uncovered $reserved_layer] ? [dict get $uncovered $reserved_layer] : {}}]
+set reserved_count [expr {[dict exists $counts $target_reserved_layer] ? [dict get $counts $target_reserved_layer] : 0}]
+set reserved_open [expr {[dict exists $uncovered $target_reserved_layer] ? [dict get $uncovered $target_reserved_layer] : {}}]
 check [expr {$reserved_count > 0 && [llength $reserved_open] == 0}] \
-  "every one of $reserved_count $reserved_layer shapes of the layout under an obstruction[summary $reserved_open]"
+  "every one of $reserved_count $target_reserved_layer shapes of the layout under an obstruction[summary $reserved_open]"
 set other_open {}
 set other_count 0
 foreach layer $metal_layers {
-  if {$layer eq $reserved_layer || ![dict exists $counts $layer]} {
+  if {$layer eq $target_reserved_layer || ![dict exists $counts $layer]} {
     continue
   }
   incr other_count [dict get $counts $layer]

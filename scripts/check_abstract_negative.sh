@@ -11,11 +11,13 @@ failures=0
 mkdir -p "$work"
 
 # Run the check on one LEF and compare with the expected verdict
+# A case can give its own layout and settings too.
 run_check() {
-  local name=$1 lef_file=$2 expected=$3
+  local name=$1 lef_file=$2 expected=$3 db_file=${4:-$db} settings_file=${5:-flow/settings.tcl}
   local log=$work/$name.log
   echo "Checking $name"
-  if CHECK_ABSTRACT_LEF=$lef_file CHECK_ABSTRACT_DB=$db $PNR -exit scripts/check_abstract.tcl > "$log" 2>&1; then
+  if CHECK_ABSTRACT_LEF=$lef_file CHECK_ABSTRACT_DB=$db_file CHECK_SETTINGS=$settings_file \
+      $PNR -exit scripts/check_abstract.tcl > "$log" 2>&1; then
     if [[ $expected == pass ]]; then
       echo "pass  $name: the check passes"
     else
@@ -78,6 +80,44 @@ fi
 # Statement that an abstract does not hold
 if damage unreadable sed 's/^  CLASS BLOCK ;/  CLASS BLOCK ;\n  SITE core ;/'; then
   run_check unreadable "$work/unreadable.lef" "LEF parsed"
+fi
+
+# Reservation of the specification
+# The setting is moved in a copy, once alone and once with a layout and abstract that keep
+# to it, as a rebuild would give. The check holds both to every third M7 track, so both
+# must fail.
+move_setting() {
+  local name=$1 value=$2
+  sed "s/^set $name .*/set $name $value/" flow/settings.tcl > "$work/settings_$name.tcl"
+  cp flow/grade_*.tcl "$work/"
+  if ! grep -q "^set $name $value\$" "$work/settings_$name.tcl"; then
+    echo "FAIL  $name: the settings copy is unchanged"
+    failures=$((failures + 1))
+    return 1
+  fi
+}
+if move_setting reserved_layer M6; then
+  run_check reserved_layer_setting "$lef" "setting reserved_layer" "$db" "$work/settings_reserved_layer.tcl"
+fi
+if move_setting reserved_track_step 4; then
+  run_check track_step_setting "$lef" "setting reserved_track_step" "$db" "$work/settings_reserved_track_step.tcl"
+
+  # Layout with every fourth track blocked, and its abstract from a copy of the writer
+  # that reads the moved setting
+  mkdir -p "$work/writer/scripts" "$work/writer/flow"
+  cp scripts/write_abstract.tcl "$work/writer/scripts/"
+  cp flow/grade_*.tcl "$work/writer/flow/"
+  cp "$work/settings_reserved_track_step.tcl" "$work/writer/flow/settings.tcl"
+  if DAMAGE_KIND=track_step DAMAGE_STEP=4 DAMAGE_INPUT=$db DAMAGE_OUTPUT=$work/track_step.odb \
+        $PNR -exit scripts/damage_figures.tcl > "$work/track_step_damage.log" 2>&1 \
+      && ABSTRACT_DB=$work/track_step.odb ABSTRACT_LEF=$work/track_step.lef \
+        $PNR -exit "$work/writer/scripts/write_abstract.tcl" > "$work/track_step_abstract.log" 2>&1; then
+    run_check track_step_layout "$work/track_step.lef" "[0-9]* of [0-9]* M7 tracks reserved" "$work/track_step.odb" \
+      "$work/settings_reserved_track_step.tcl"
+  else
+    echo "FAIL  track_step_layout: the damaged layout or its abstract was not written, see $work/track_step_*.log"
+    failures=$((failures + 1))
+  fi
 fi
 
 if ((failures > 0)); then

@@ -8,6 +8,15 @@ if {[info exists ::env(CHECK_SETTINGS)]} {
 puts "Reading $settings_file"
 source $settings_file
 
+# Targets of the specification (Plan of hv_slicer: Outline, Layers, Clocks and resets)
+# The layout is held to these figures, not to the settings that built it, so that a
+# setting moved away from its figure fails here whatever layout it gives.
+set target_aspect 3.0
+set target_utilization 46.0
+set target_reserved_layer M7
+set target_track_step 3
+set target_chain_limit 600
+
 set failures 0
 proc check {passed message} {
   global failures
@@ -55,6 +64,14 @@ proc clock_root {iterm} {
   return ""
 }
 
+# Settings against the targets
+foreach {name target} [list core_aspect $target_aspect core_utilization [expr {$target_utilization / 100.0}] \
+    reserved_track_step $target_track_step scan_chain_limit $target_chain_limit] {
+  check [expr {abs([set $name] - $target) < 1e-9}] "setting $name [set $name] equals the specification's $target"
+}
+check [expr {$reserved_layer eq $target_reserved_layer}] \
+  "setting reserved_layer $reserved_layer equals the specification's $target_reserved_layer"
+
 # Read the floorplan
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -69,8 +86,8 @@ set dbu [$block getDbUnitsPerMicron]
 # Outline aspect
 set die [$block getDieArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
-check [expr {abs($aspect / $core_aspect - 1.0) <= 0.02}] \
-  "die [um [$die dx]] x [um [$die dy]] um has aspect [format %.3f $aspect], target $core_aspect within 2%"
+check [expr {abs($aspect / $target_aspect - 1.0) <= 0.02}] \
+  "die [um [$die dx]] x [um [$die dy]] um has aspect [format %.3f $aspect], the specification's $target_aspect within 2%"
 
 # Starting utilization
 set core [$block getCoreArea]
@@ -85,8 +102,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]
-check [expr {abs($utilization - 100.0 * $core_utilization) <= 1.0}] \
-  "starting utilization [format %.2f $utilization]% without $physical taps, target [expr {100.0 * $core_utilization}]% within 1 point"
+check [expr {abs($utilization - $target_utilization) <= 1.0}] \
+  "starting utilization [format %.2f $utilization]% without $physical taps, the specification's $target_utilization% within 1 point"
 set flops_left 0
 foreach inst [$block getInsts] {
   if {[string match DFFHQN* [[$inst getMaster] getName]]} {
@@ -378,8 +395,8 @@ foreach stage {4_place 5_groute 6_cts 7_groute 8_route} {
   check [string match {*set_routing_layers -signal $signal_layers*} $text] "$stage sets the signal layers from the settings"
 }
 
-# M7 reservation: a full-height blockage on every third track, and no shape on it
-set reserved [$tech findLayer $reserved_layer]
+# M7 reservation: a full-height blockage on every third track from the west edge, and no shape on it
+set reserved [$tech findLayer $target_reserved_layer]
 set reserved_grid [$block findTrackGrid $reserved]
 set half_width [expr {[$reserved getWidth] / 2}]
 set clearance [$reserved getSpacing]
@@ -394,7 +411,7 @@ set unblocked {}
 set reserved_spans {}
 set index 0
 foreach x [$reserved_grid getGridX] {
-  if {$index % $reserved_track_step == 0} {
+  if {$index % $target_track_step == 0} {
     lappend reserved_spans [list [expr {$x - $half_width}] [expr {$x + $half_width}]]
     if {![dict exists $blocked $x]
         || [lindex [dict get $blocked $x] 0] > $x - $half_width || [lindex [dict get $blocked $x] 1] < $x + $half_width} {
@@ -403,10 +420,11 @@ foreach x [$reserved_grid getGridX] {
   }
   incr index
 }
-check [expr {[llength $unblocked] == 0}] \
-  "[llength $reserved_spans] reserved $reserved_layer tracks blocked full height from the west edge[summary [lmap x $unblocked {format "open at x = %s" $x}]]"
-set period [expr {$reserved_track_step * [$reserved getPitchX]}]
 set first [lindex [$reserved_grid getGridX] 0]
+check [expr {[llength $unblocked] == 0 && $first >= 0 && $first < [$reserved getPitchX]}] \
+  "[llength $reserved_spans] reserved $target_reserved_layer tracks, one in $target_track_step from the first at the west edge (x [um $first]),\
+    blocked full height[summary [lmap x $unblocked {format "open at x = %s" $x}]]"
+set period [expr {$target_track_step * [$reserved getPitchX]}]
 set clashes 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
@@ -438,7 +456,7 @@ foreach net [$block getNets] {
     }
   }
 }
-check [expr {$clashes == 0}] "no supply shape on or beside a reserved $reserved_layer track ($clashes found)"
+check [expr {$clashes == 0}] "no supply shape on or beside a reserved $target_reserved_layer track ($clashes found)"
 
 # SLVT share
 set cells 0
@@ -532,7 +550,7 @@ foreach port $chain_ports {
   }
   set chained [expr {$chained + $length}]
   set longest [expr {max($longest, $length)}]
-  if {$length > $scan_chain_limit} {
+  if {$length > $target_chain_limit} {
     lappend chain_errors "$port chain holds $length flops"
   }
   if {[dict size $clocks] > 1 || [dict exists $clocks ""]} {
@@ -540,7 +558,7 @@ foreach port $chain_ports {
   }
 }
 check [expr {[llength $chain_errors] == 0 && $chained == $scan_flops}] \
-  "[llength $chain_ports] scan chains hold $chained of $scan_flops scan flops, longest $longest, one clock each[summary $chain_errors]"
+  "[llength $chain_ports] scan chains hold $chained of $scan_flops scan flops, longest $longest of at most $target_chain_limit, one clock each[summary $chain_errors]"
 
 # Routed design: signal layers and the M7 reservation
 # Runs when a routed DEF is given. The wires of every signal net must stay on the signal
@@ -551,10 +569,10 @@ if {[info exists ::env(CHECK_ROUTED_DEF)]} {
   read_def $::env(CHECK_ROUTED_DEF)
   set block [ord::get_db_block]
   set die [$block getDieArea]
-  set reserved [$tech findLayer $reserved_layer]
+  set reserved [$tech findLayer $target_reserved_layer]
   set reserved_grid [$block findTrackGrid $reserved]
   set first [lindex [$reserved_grid getGridX] 0]
-  set period [expr {$reserved_track_step * [$reserved getPitchX]}]
+  set period [expr {$target_track_step * [$reserved getPitchX]}]
 
   # Count the spans that meet a reserved track or its spacing
   proc reserved_hits {x0 x1} {
@@ -634,7 +652,7 @@ if {[info exists ::env(CHECK_ROUTED_DEF)]} {
   check [expr {[dict size $off_layer] == 0}] \
     "signal nets routed on $signal_layers only[summary [lmap {name layer} $off_layer {format "%s on %s" $name $layer}]]"
   check [expr {[llength $on_reserved] == 0}] \
-    "no signal wire or via on or beside a reserved $reserved_layer track[summary $on_reserved]"
+    "no signal wire or via on or beside a reserved $target_reserved_layer track[summary $on_reserved]"
 
   # Supply shapes after routing and fill
   set supply_hits 0
@@ -659,7 +677,7 @@ if {[info exists ::env(CHECK_ROUTED_DEF)]} {
     }
   }
   check [expr {$supply_hits == 0}] \
-    "no supply shape on or beside a reserved $reserved_layer track after routing ($supply_hits found)"
+    "no supply shape on or beside a reserved $target_reserved_layer track after routing ($supply_hits found)"
 
   # Router M1 wires that put M1 past both sides of a cell pin's M1 arm (rule V0.M1.AUX.3)
   source [file join $script_dir .. flow m1_arms.tcl]

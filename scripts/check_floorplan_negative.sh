@@ -83,6 +83,65 @@ sed 's/^set signal_layers .*/set signal_layers M1-M8/' "$settings" > "$work/sett
 cp flow/grade_*.tcl "$work/"
 run_check layers_m8 "$floorplan" "$placed" "$work/settings_m8.tcl" "signal layers"
 
+# Figures of the specification
+# Each setting is moved in a copy, once alone and once with a layout that keeps to the
+# moved setting, as a rebuild would give. The check holds the layout to the figure, so both
+# must fail.
+move_setting() {
+  local name=$1 value=$2
+  sed "s/^set $name .*/set $name $value/" "$settings" > "$work/settings_$name.tcl"
+  if ! grep -q "^set $name $value\$" "$work/settings_$name.tcl"; then
+    echo "FAIL  $name: the settings copy is unchanged"
+    failures=$((failures + 1))
+  fi
+}
+damage_figure() {
+  local kind=$1 input=$2 output=$3
+  shift 3
+  if ! env DAMAGE_KIND="$kind" DAMAGE_INPUT="$input" DAMAGE_OUTPUT="$output" "$@" \
+      "$openroad" -no_init -exit scripts/damage_figures.tcl > "$output.log" 2>&1; then
+    echo "FAIL  $kind: the damaged copy was not written, see $output.log"
+    failures=$((failures + 1))
+  fi
+}
+
+# Reservation moved to M6
+move_setting reserved_layer M6
+run_check reserved_layer_setting "$floorplan" "$placed" "$work/settings_reserved_layer.tcl" "setting reserved_layer"
+
+# Outline of aspect 2 with the setting at 2
+move_setting core_aspect 2.0
+run_check aspect_setting "$floorplan" "$placed" "$work/settings_core_aspect.tcl" "setting core_aspect"
+awk '/^DIEAREA / { $7 = 2 * $8 } { print }' "$floorplan" > "$work/aspect_die.def"
+run_check aspect_layout "$work/aspect_die.def" "$placed" "$work/settings_core_aspect.tcl" "die "
+
+# Starting utilization of 40% with the setting at 0.40
+move_setting core_utilization 0.40
+run_check utilization_setting "$floorplan" "$placed" "$work/settings_core_utilization.tcl" "setting core_utilization"
+awk 'NR == FNR { if ($1 == "ROW") { y = $5 + 0; if (!rows++ || y < low) low = y; if (y > high) high = y;
+                 if (y > low && (!pitch || y - low < pitch)) pitch = y - low }; next }
+     { print }
+     $1 == "ROW" && ++seen == rows { top = low + 1.16 * (high + pitch - low);
+       printf "ROW ROW_top %s %s %d N DO 1 BY 1 STEP 54 0 ;\n", $3, $4, top - pitch }' \
+  "$floorplan" "$floorplan" > "$work/large_core.def"
+run_check utilization_layout "$work/large_core.def" "$placed" "$work/settings_core_utilization.tcl" \
+  "starting utilization"
+
+# Every fourth M7 track reserved with the setting at 4
+move_setting reserved_track_step 4
+run_check track_step_setting "$floorplan" "$placed" "$work/settings_reserved_track_step.tcl" \
+  "setting reserved_track_step"
+damage_figure track_step "$placed" "$work/track_step.def" DAMAGE_STEP=4
+run_check track_step_layout "$floorplan" "$work/track_step.def" "$work/settings_reserved_track_step.tcl" \
+  "[0-9]* reserved M7 tracks"
+
+# Chain of over 600 flops with the setting at 1000
+move_setting scan_chain_limit 1000
+run_check chain_limit_setting "$floorplan" "$placed" "$work/settings_scan_chain_limit.tcl" "setting scan_chain_limit"
+damage_figure chain_join "$placed" "$work/chain_join.def"
+run_check chain_limit_layout "$floorplan" "$work/chain_join.def" "$work/settings_scan_chain_limit.tcl" \
+  "[0-9]* scan chains hold"
+
 # Routed design: a signal wire on the first reserved M7 track, and one on M8
 if [[ -n $routed ]]; then
   track_x=$(sed -n 's/^TRACKS X \([0-9]*\) DO [0-9]* STEP [0-9]* LAYER M7 ;/\1/p' "$routed" | head -n 1)
