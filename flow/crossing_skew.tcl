@@ -8,8 +8,9 @@
 # tree, while the clk tree's long wires keep their delay from FF to SS: with LVT chain
 # buffers, cfg_clk levelled at FF came out about 9 ps late at SS.
 #
-# Here the chain's buffers are of a kind whose delay grows less from FF to SS (SLVT), and
-# each cfg_clk register gets a delay cell of its own on its clock pin, of the kind that
+# Here the chain is built of the grade's chain buffer (crossing_skew_chain_buffer): LVT in
+# the 1.0 GHz grade, and in the 1.2 GHz grade SLVT, whose delay grows less from FF to SS.
+# Each cfg_clk register gets a delay cell of its own on its clock pin, of the kind that
 # brings it nearest its partners' mean at both corners.
 
 # Clock pins of the registers on each side of the paths between cfg_clk and clk: each cfg_clk
