@@ -323,3 +323,12 @@ otherwise; area is standard-cell area.
      - n/a
      - 0 in the drawn windows
      - n/a
+   * - `r35 <r35_floorplan_figures.rst>`_
+     - ad8406b, layouts rebuilt byte-equal to r33
+     - floorplan and abstract checks held to the specification's figures; new negative cases fail the old checks and are caught by the mended ones on both grades
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

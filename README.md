@@ -47,6 +47,7 @@ The figures recorded in `runs/signoff.csv` come from `--record` runs of their ow
 | Cells (at most 108,000 synthesized) | 37,371 synthesized, 60,555 after layout | 36,856 synthesized, 61,562 after layout | sign-off `size`, `placed_cells` |
 | Cell area | 8,574.6 um2 | 8,597.4 um2 | sign-off `cell_area_um2` |
 | Outline 311.148 x 103.680 um, pins and straps of release 1.0 | equal abstract and pin table | equal abstract and pin table | sign-off `rebuilt`, own abstract check |
+| 3:1 outline at 46% starting utilization, every third M7 track left to the die, chains of at most 600 flops (run r35) | aspect 3.001, 46.44%, 1,621 of 4,862 tracks, longest chain 323 | aspect 3.001, 46.42%, 1,621 of 4,862 tracks, longest chain 323 | own floorplan and abstract checks |
 | SLVT at most 25% of cells | 0% | 10.3% (release 1.1: 8.2%) | final DEF |
 | Static drop at most 3% a rail | 2.56% `VDD`, 2.20% `VSS` | 2.54% / 2.78%; 2.65% / 2.78% at 2.4 and 4.8 mW a macro | sign-off `ir`; the grade's own `ir` run |
 | Electrical limits, DRC and LVS | met; 0 markers in the drawn windows | met; 0 markers in the drawn windows | sign-off |
@@ -85,6 +86,19 @@ Closed:
   paths it guards (design review R49).
 - Review rows R44 to R52, integration notes, bus plans and hand-off views of
   both grades' final layouts.
+- The floorplan and abstract checks hold the layout to the specification's
+  figures (a 3:1 outline, 46% starting utilization, every third M7 track from
+  the west edge, chains of at most 600 flops) and check that the layout
+  settings equal them, where they took the targets from those settings
+  before. Their negative tests move each setting in a copy, with and without
+  a layout that keeps to it, and all cases fail as they should on both
+  grades' final layouts, which were rebuilt byte-equal to run r33 (run r35,
+  commit ad8406b).
+- The interface specification states when a reset ends, when STATUS bit 8 is
+  set after overlapping resets, the readies during a core reset, the
+  counter read, the response bound and the other reset rules that it left
+  to the reader; the plan names the RTL changes after the freeze and each
+  grade's `cfg_clk` chain.
 - CI (`.ci/run`): CI PASS in 982 s on a clean checkout of commit 1f24344 with an empty home; the commits after it change only records and documents.
 
 Open:
@@ -183,5 +197,8 @@ picture of the 1.2 GHz grade; the specification is
   allows 3.0 ps between them.
 - The 1.2 GHz grade's simulator, unit and long bench runs are those of the
   RTL, which both grades share, and CI builds only the 1.0 GHz grade's layout.
+- The floorplan check still takes from the layout settings the figures that
+  the plan chooses rather than the specification: the macro regions, the
+  macro halo, the slot columns and the pin layers.
 - The east pins below the flit bands are placed from release 1.0's pin table;
   a change of the outline or the pins would need that table made again.
