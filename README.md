@@ -99,7 +99,7 @@ Closed:
   counter read, the response bound and the other reset rules that it left
   to the reader; the plan names the RTL changes after the freeze and each
   grade's `cfg_clk` chain.
-- CI (`.ci/run`): CI PASS in 982 s on a clean checkout of commit 1f24344 with an empty home; the commits after it change only records and documents.
+- CI (`.ci/run`): CI PASS in 373 s on a clean checkout of commit a5251b6 with an empty home; the commits after it change only records and documents.
 
 Open:
 
