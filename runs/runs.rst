@@ -332,3 +332,12 @@ otherwise; area is standard-cell area.
      - n/a
      - n/a
      - n/a
+   * - `r36 <r36_release_runs.rst>`_
+     - bee2e1f, clean checkouts
+     - both grades ``--release`` on a new machine: SIGNOFF PASS 30 each, every own check and negative test passing, exit status 0; final DEFs equal to run r33
+     - +28.0 / +44.8
+     - 0
+     - +7.1 / +7.9
+     - 9 / 15
+     - 0 in the drawn windows
+     - 8,574.6 / 8,597.4

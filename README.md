@@ -16,7 +16,7 @@ same place on the die: the 1.0 GHz grade (`hv_slicer`, 800 Gb/s a cut) and the
 both by holding the containers that no live slot selects and no profile
 defers (see [doc/release_notes.rst](doc/release_notes.rst)). Both grades meet
 the power target, and both passed `--release` with every own check and
-negative test on clean checkouts of one commit, 65eae4a (run r33). Release
+negative test on clean checkouts of one commit, bee2e1f (run r36). Release
 1.2 is not cut yet: the seeded DRC draws on its final layouts that the review
 of release 1.1 asks for are not all made, so release 1.1 stays the die's
 release (see What is open).
@@ -25,12 +25,13 @@ release (see What is open).
 
 ## Targets and results
 
-Sign-off figures come from run r33: `make signoff SIGNOFF_ARGS=--release`
+Sign-off figures come from run r36: `make signoff SIGNOFF_ARGS=--release`
 and `make signoff-1g2 SIGNOFF_ARGS=--release` on clean checkouts of commit
-65eae4a, built from empty build folders and homes, `SIGNOFF PASS` with 30
+bee2e1f, built from empty build folders and homes, `SIGNOFF PASS` with 30
 checks passed on each grade, every own check and negative test that `make`
-runs passing, and exit status 0. Both final DEFs are byte-equal to those of the runs before
-(run r31 for the 1.0 GHz grade, runs r29 and r30 for the 1.2 GHz grade).
+runs passing, and exit status 0. Both final DEFs are byte-equal to those of
+run r33 (and of run r31 for the 1.0 GHz grade, runs r29 and r30 for the
+1.2 GHz grade), and every figure equals run r33's.
 The figures recorded in `runs/signoff.csv` come from `--record` runs of their own: run r33 for the 1.0 GHz grade's final layout, run r29 for the 1.2 GHz grade's. The records are in [runs/](runs/runs.rst).
 
 | Target (specification) | 1.0 GHz grade | 1.2 GHz grade | Check |
@@ -99,7 +100,13 @@ Closed:
   counter read, the response bound and the other reset rules that it left
   to the reader; the plan names the RTL changes after the freeze and each
   grade's `cfg_clk` chain.
-- CI (`.ci/run`): CI PASS in 373 s on a clean checkout of commit a5251b6 with an empty home; the commits after it change only records and documents.
+- The release runs of both grades again on commit bee2e1f (run r36), as in
+  run r33 and with the same figures, on a newly set up machine with an empty
+  build cache: `SIGNOFF PASS` with 30 checks passed on each, the second `ir`
+  run, every own check and negative test, exit status 0; the three layout
+  negative tests that `make signoff` leaves out on the 1.0 GHz grade were run
+  in the same clone and passed.
+- CI (`.ci/run`): CI PASS in 334 s on a clean checkout of commit bee2e1f with an empty home (run r36); the commits after it change only records and documents.
 
 Open:
 
